@@ -1,0 +1,527 @@
+Microburst-PEA interface
+========================
+
+This is what the array shows at its ports and registers, given fully enough
+to verify from. How the array works is in the specification.
+
+Top ports
+---------
+
+All signals are active high unless named ``_n``. Every input is sampled and
+every output launched on the rising edge of the clock named for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - west
+     - array clock, 1.111 ns
+   * - ``cfg_clk``
+     - 1
+     - in
+     -
+     - west
+     - register clock, ``core_clk`` divided by two, rising edges aligned
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - west
+     - reset of the ``core_clk`` domain, asserted asynchronously
+   * - ``cfg_rst_n``
+     - 1
+     - in
+     - async
+     - west
+     - reset of the ``cfg_clk`` domain, asserted asynchronously
+   * - ``s_axil_awaddr``
+     - 16
+     - in
+     - ``cfg_clk``
+     - west
+     - write address (byte address, bits 1:0 ignored)
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - 1, 1
+     - in, out
+     - ``cfg_clk``
+     - west
+     - write address handshake
+   * - ``s_axil_wdata``
+     - 32
+     - in
+     - ``cfg_clk``
+     - west
+     - write data
+   * - ``s_axil_wstrb``
+     - 4
+     - in
+     - ``cfg_clk``
+     - west
+     - byte strobes for read-write registers
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - 1, 1
+     - in, out
+     - ``cfg_clk``
+     - west
+     - write data handshake
+   * - ``s_axil_bresp``
+     - 2
+     - out
+     - ``cfg_clk``
+     - west
+     - write response: 0 OKAY, 2 SLVERR
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - 1, 1
+     - out, in
+     - ``cfg_clk``
+     - west
+     - write response handshake
+   * - ``s_axil_araddr``
+     - 16
+     - in
+     - ``cfg_clk``
+     - west
+     - read address
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - 1, 1
+     - in, out
+     - ``cfg_clk``
+     - west
+     - read address handshake
+   * - ``s_axil_rdata``
+     - 32
+     - out
+     - ``cfg_clk``
+     - west
+     - read data
+   * - ``s_axil_rresp``
+     - 2
+     - out
+     - ``cfg_clk``
+     - west
+     - read response: 0 OKAY, 2 SLVERR
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - 1, 1
+     - out, in
+     - ``cfg_clk``
+     - west
+     - read data handshake
+   * - ``cfg_irq``
+     - 1
+     - out
+     - ``cfg_clk``
+     - west
+     - interrupt, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+   * - ``s_axis_tdata``
+     - 128
+     - in
+     - ``core_clk``
+     - west
+     - ingress beat, eight 16-bit lanes, lane k in bits 16k+15:16k
+   * - ``s_axis_tvalid``, ``s_axis_tready``
+     - 1, 1
+     - in, out
+     - ``core_clk``
+     - west
+     - ingress handshake
+   * - ``s_axis_tlast``
+     - 1
+     - in
+     - ``core_clk``
+     - west
+     - end of an ingress packet
+   * - ``m_axis_tdata``
+     - 128
+     - out
+     - ``core_clk``
+     - east
+     - egress beat, same lane order
+   * - ``m_axis_tvalid``, ``m_axis_tready``
+     - 1, 1
+     - out, in
+     - ``core_clk``
+     - east
+     - egress handshake
+   * - ``m_axis_tlast``
+     - 1
+     - out
+     - ``core_clk``
+     - east
+     - end of an egress packet, from the issue table
+   * - ``scan_mode``
+     - 1
+     - in
+     - static
+     - west
+     - scan test mode; 0 in functional operation
+   * - ``scan_en``
+     - 1
+     - in
+     - static
+     - west
+     - scan shift enable; 0 in functional operation
+   * - ``scan_in``
+     - 32
+     - in
+     - shift
+     - west
+     - chain inputs: 0 to 19 through the clusters, 20 to 31 the top's own
+   * - ``scan_out``
+     - 32
+     - out
+     - shift
+     - east
+     - chain outputs, same numbering
+
+Both stream interfaces follow AXI4-Stream: a beat moves in a cycle in which
+``tvalid`` and ``tready`` are both high, and a source keeps ``tvalid`` and
+its data until the beat moves. The AXI4-Lite slave follows AXI4-Lite with
+16-bit addresses and 32-bit data, without ``prot`` signals.
+
+Cluster ports
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Function
+   * - ``core_clk``
+     - 1
+     - in
+     - south
+     - clock
+   * - ``rst_n``
+     - 1
+     - in
+     - south
+     - synchronous reset from the tap, low for at least 16 cycles
+   * - ``sl_slot``
+     - 8
+     - in
+     - south
+     - slot index of the item
+   * - ``sl_valid``
+     - 1
+     - in
+     - south
+     - the item is a slot
+   * - ``sl_hold``
+     - 1
+     - in
+     - south
+     - the item is a hold item (never with ``sl_valid``)
+   * - ``ld_valid``
+     - 1
+     - in
+     - south
+     - a load write or offload request
+   * - ``ld_space``
+     - 2
+     - in
+     - south
+     - 0 context, 1 data memory row, 2 slot table, 3 offload request
+   * - ``ld_pe``
+     - 2
+     - in
+     - south
+     - PE whose memory is addressed (ignored for the slot table)
+   * - ``ld_addr``
+     - 9
+     - in
+     - south
+     - word address: bits 7:0 for context and slot table, 6:0 for a data
+       row, 8:0 for an offload sample
+   * - ``ld_data``
+     - 64
+     - in
+     - south
+     - write data; the slot table takes bits 31:0
+   * - ``ig_lane0``, ``ig_lane1``
+     - 16, 16
+     - in
+     - south
+     - ingress lanes 0 and 1
+   * - ``eg_lane0``, ``eg_lane1``
+     - 16, 16
+     - out
+     - south
+     - egress lanes 0 and 1
+   * - ``eg_valid``
+     - 2
+     - out
+     - south
+     - egress lane valids, bit k for lane k
+   * - ``lw_in_data``, ``lw_in_valid``
+     - 16, 1
+     - in
+     - west
+     - link word from the west neighbour
+   * - ``lw_out_data``, ``lw_out_valid``
+     - 16, 1
+     - out
+     - west
+     - link word to the west neighbour
+   * - ``le_in_data``, ``le_in_valid``
+     - 16, 1
+     - in
+     - east
+     - link word from the east neighbour
+   * - ``le_out_data``, ``le_out_valid``
+     - 16, 1
+     - out
+     - east
+     - link word to the east neighbour
+   * - ``ol_in_data``, ``ol_in_valid``
+     - 16, 1
+     - in
+     - east
+     - offload chain from the east neighbour
+   * - ``ol_out_data``, ``ol_out_valid``
+     - 16, 1
+     - out
+     - west
+     - offload chain to the west neighbour
+   * - ``st_active``
+     - 1
+     - out
+     - south
+     - a slot, link or egress valid is in the cluster's pipeline
+   * - ``scan_mode``, ``scan_en``
+     - 1, 1
+     - in
+     - south
+     - scan controls
+   * - ``scan_in``
+     - 20
+     - in
+     - west
+     - chain inputs
+   * - ``scan_out``
+     - 20
+     - out
+     - east
+     - chain outputs
+
+Every cluster port is registered inside the cluster. Timing at the pins,
+with the item of slot ``s`` on the ``sl_`` pins in cycle ``c``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Cycle
+   * - ``ig_lane0``, ``ig_lane1`` for slot ``s``
+     - ``c + 1``
+   * - ``eg_lane*``, ``eg_valid`` of slot ``s``
+     - from the array edge ``E2(s)`` to the next array edge
+   * - ``lw_out_*``, ``le_out_*`` of slot ``s``
+     - from ``E2(s)`` to the next array edge
+   * - ``ol_out_*`` for an offload request on the ``ld_`` pins in cycle
+       ``r``
+     - ``r + 3``
+   * - ``ol_out_*`` for a word on the ``ol_in_`` pins in cycle ``r``
+     - ``r + 1``
+
+In the top, cluster ``i``'s ``le_out_*`` drives cluster ``i+1``'s
+``lw_in_*``, cluster ``i+1``'s ``lw_out_*`` drives cluster ``i``'s
+``le_in_*`` and ``ol_out_*`` drives cluster ``i``'s ``ol_in_*``. Cluster
+0's ``lw_in_*`` and cluster 7's ``le_in_*`` and ``ol_in_*`` are tied to
+zero, and cluster 0's ``ol_out_*`` feeds the command sequencer. Scan chain
+``k`` runs through ``scan_in[k]`` and ``scan_out[k]`` of clusters 0 to 7 in
+turn.
+
+Register map
+------------
+
+Registers are 32 bits wide at word addresses. Bits not listed read as zero
+and are ignored on a write. Read-write registers honour ``s_axil_wstrb``.
+A write to COMMAND or LOAD_DATA_HI acts whatever the strobes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x50454131
+     - identification
+   * - 0x04
+     - STATUS
+     - RO
+     - 0
+     - 0 ``busy`` (run, offload or load in progress), 1 ``running``,
+       2 ``offloading``, 3 ``core_ready`` (core reset released)
+   * - 0x08
+     - COMMAND
+     - WO
+     - 
+     - 1:0 ``op``: 1 RUN, 2 OFFLOAD; 0 and 3 get SLVERR
+   * - 0x0C
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - 0 ``run_done``, 1 ``offload_done``, 2 ``error``, 3
+       ``ingress_last``
+   * - 0x10
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - 3:0, one a bit of IRQ_STATUS
+   * - 0x14
+     - RUN_RANGE
+     - RW
+     - 0
+     - 7:0 start slot, 15:8 end slot
+   * - 0x18
+     - RUN_REPEAT
+     - RW
+     - 0
+     - 15:0 repeat count ``R``; the range runs ``R + 1`` times
+   * - 0x1C
+     - LOAD_ADDR
+     - RW
+     - 0
+     - 7:0 word, 9:8 PE, 11:10 space (0 context, 1 data row, 2 slot
+       table, 3 issue table), 14:12 cluster, 15 all clusters
+   * - 0x20
+     - LOAD_DATA_LO
+     - RW
+     - 0
+     - bits 31:0 of the word
+   * - 0x24
+     - LOAD_DATA_HI
+     - WO
+     - 
+     - bits 63:32 of the word; the write sends the word and adds one to
+       LOAD_ADDR's word field (modulo 256)
+   * - 0x28
+     - OFFLOAD_ADDR
+     - RW
+     - 0
+     - 8:0 first sample, 13:12 PE, 18:16 cluster
+   * - 0x2C
+     - OFFLOAD_COUNT
+     - RW
+     - 0
+     - 9:0 number of samples, 0 to 512
+   * - 0x30
+     - OFFLOAD_DATA
+     - RO
+     - 0
+     - 15:0 sample, 31 valid; a read with the valid bit set pops the word
+   * - 0x34
+     - INGRESS_MAP0
+     - RW
+     - 0
+     - byte ``i`` for cluster ``i`` (0 to 3): 2:0 beat lane of ingress lane
+       0, 5:3 beat lane of ingress lane 1
+   * - 0x38
+     - INGRESS_MAP1
+     - RW
+     - 0
+     - the same for clusters 4 to 7
+   * - 0x3C
+     - EGRESS_MAP0
+     - RW
+     - 0
+     - byte ``i`` for cluster ``i`` (0 to 3): 2:0 beat lane of egress lane
+       0, 5:3 beat lane of egress lane 1
+   * - 0x40
+     - EGRESS_MAP1
+     - RW
+     - 0
+     - the same for clusters 4 to 7
+   * - 0x44
+     - RUN_SLOTS
+     - RO
+     - 0
+     - slots issued in the current or last run
+   * - 0x48
+     - RUN_HOLDS
+     - RO
+     - 0
+     - hold items issued in the current or last run
+
+A read or write of any other offset gets SLVERR; a read then returns zero.
+
+Load window
+~~~~~~~~~~~
+
+A word is loaded by writing LOAD_DATA_LO and then LOAD_DATA_HI. The space
+takes: context, 64 bits at word 7:0 of the PE's context memory; data row,
+64 bits at row 6:0 of the PE's data memory; slot table, LOAD_DATA_LO at
+word 7:0; issue table, LOAD_DATA_LO bits 2:0 at entry 7:0 (cluster and PE
+ignored). With bit 15 set the word goes to every cluster. The load reaches
+the memory within 20 ``core_clk`` cycles of the write response, before any
+later command can act.
+
+Commands
+~~~~~~~~
+
+RUN and OFFLOAD start when their write is accepted and the array is idle.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write and read of one register accepted in the same ``cfg_clk``
+       cycle
+     - the read returns the value before the write
+   * - Write address and write data
+     - accepted together, in the cycle both are valid and no response is
+       waiting; ``awready`` and ``wready`` rise together
+   * - Write and read requests waiting in the same cycle
+     - both are accepted; the channels are independent
+   * - LOAD_DATA_HI write while STATUS.busy, or while the core reset is
+       asserted or not yet released
+     - SLVERR, the word is not loaded, LOAD_ADDR is not advanced, and
+       ``IRQ_STATUS.error`` is set
+   * - COMMAND write while STATUS.busy (a command while another runs,
+       offload during a run) or while ``core_ready`` is 0
+     - SLVERR, no effect on the command in progress, ``IRQ_STATUS.error``
+       is set
+   * - Register writes other than the load window and COMMAND during a run
+     - take effect; RUN_RANGE, RUN_REPEAT and the maps are read only at
+       RUN, so the run in progress is unchanged
+   * - OFFLOAD_DATA read of an empty buffer
+     - returns 0 with the valid bit clear, pops nothing
+   * - Ingress beats while no run needs them
+     - the FIFO fills to 4 beats and ``s_axis_tready`` falls
+   * - ``m_axis_tready`` low
+     - egress beats stay in the FIFO; the slot counter issues hold items
+       when the FIFO lacks room for every beat in flight, so no beat is lost
+   * - Data memory read and write of one row at the same edge
+     - the read returns the row as it was before the write
+   * - ``core_rst_n`` asserted in mid-transfer
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once; a beat is
+       neither taken nor given in that cycle; the run or offload is
+       dropped, and the FIFOs empty
+   * - ``cfg_rst_n`` asserted in mid-transfer
+     - ``awready``, ``wready`` and ``arready`` fall at once; no
+       transfer is accepted; the registers take their reset values
+   * - A transfer offered in the first cycle after a reset port rises
+     - held by the source until the ready output rises, which happens at
+       the second rising edge of the domain's clock after the port rises
+       (the synchronizer's release) or later; it is then accepted once

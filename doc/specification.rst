@@ -1,0 +1,615 @@
+Microburst-PEA specification
+============================
+
+Microburst-PEA is the statically scheduled 16-bit DSP array of a 4T4R
+small-cell baseband chip. It runs uplink channel estimation and MIMO
+equalization from programs that the compiler lays out slot by slot, and it
+is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+The host drives the array through three commands, as in the Fynbos thesis
+(Section 4.4, "Operation"): it loads data, context words and slot tables,
+runs a slot range a number of times while samples stream in and out, and
+offloads the data memories. Everything that is seen at the ports and in the
+registers is listed in the interface document; this document explains how
+the array works and derives its sizes.
+
+Organization
+------------
+
+The array has two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+     - Clocks
+   * - Cluster
+     - ``pea_cluster``
+     - 8
+     - four PEs, slot sequencer, 8x8 switch, links, ingress and egress
+       lanes, load and offload stages, 9 SRAMs
+     - ``core_clk``
+   * - Top
+     - ``pea_top``
+     - 1
+     - eight clusters, AXI4-Lite slave, command sequencer, global slot
+       counter, ingress distributor, egress collector, spine taps
+     - ``core_clk``, ``cfg_clk``
+
+The cluster is hardened once and placed eight times. Its sizing parameter
+``NUM_PE`` defaults to 4 and the top instantiates the cluster without an
+override. The switch is (``NUM_PE`` + 4) square, so four PEs give eight
+inputs and eight outputs with 3-bit selects, which is what the 32-bit slot
+table word holds. Five PEs would need 36 select bits and an eleventh SRAM,
+so the cluster is built with three or four.
+
+Slots
+-----
+
+Every core cycle is one slot. The global slot counter in the top sends one
+*item* a cycle to all clusters, with the same latency to each of them:
+
+* a *slot*: a slot index (0 to 255) with the valid bit set,
+* an *idle item*: valid and hold both clear, which executes nothing,
+* a *hold item*: the hold bit set and valid clear.
+
+The slot index addresses each PE's context memory and the cluster's slot
+table at once. A context word (64 bits) is one PE's instruction for that
+slot, and a slot-table word (32 bits) gives the switch selects and lane
+control for the slot. Programs are at most 256 slots long.
+
+A hold item freezes the whole array for one cycle. Inside a cluster the
+hold bit closes the array clock at the cluster's clock root
+(``pea_clock_gate``), so every PE, switch, port register and SRAM keeps its
+state. The slot, valid and hold input registers, the reset register and the
+gate's enable sit ahead of the gate on the free-running branch, so a held
+cluster always sees the next item. The spine stages in the top that belong
+to the array (the egress taps and the egress collector) see the hold bit
+with the same timing as the clusters and are clock-enabled by it.
+
+We call the core clock edges at which the array clock ticks *array edges*.
+The array edge that follows an item is always the edge at the end of the
+cycle after the item reached the cluster pins, because the hold register
+then holds that item's own hold bit, which is clear for a slot.
+
+Pipeline
+--------
+
+Each slot moves through six stages. ``E0(s)`` is the array edge at which
+the SRAMs capture slot ``s``'s index, and ``Ek(s)`` is the k-th array edge
+after it. Stage Sk is the time between ``E(k-1)(s)`` and ``Ek(s)``; S0 ends
+at ``E0(s)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Ends with
+   * - S0
+     - slot index registered next to the context SRAM and slot-table pins
+     - SRAMs capture the index at ``E0``
+   * - S1
+     - context word decoded, register file read (two ports), data SRAM
+       read address driven from the decoded word, slot-table word read
+     - decoded controls, register operands, select register (``E1``)
+   * - S2
+     - data SRAM read data lane-selected, operand select, 8x8 switch
+     - operand registers, link and egress output registers (``E2``)
+   * - S3
+     - 16x16 multiply to carry-save form, or the ALU operation
+     - carry-save product or ALU result (``E3``)
+   * - S4
+     - 40-bit accumulate, shift and saturation, compare-select
+     - accumulator, compare flag, result register, write controls (``E4``)
+   * - S5
+     - write back to the register file and the data SRAM
+     - register file and data SRAM written (``E5``)
+
+The valid bit travels down the pipeline with its slot and qualifies every
+side effect: register file, data memory, accumulator and flag writes, the
+result register, and the link and egress valids. Idle items, loads,
+offloads and the drain at the end of a run therefore execute nothing.
+
+The accumulate loop runs from the accumulator through a 3:2 compressor
+(accumulator, product sum, product carry) and a 40-bit prefix adder back to
+the accumulator select. It closes in one cycle with about half the period
+to spare.
+
+Distances the compiler sees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the stage table, with ``s`` the producing slot and ``s + d`` the first
+slot that sees the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - d
+     - Reason
+   * - result register
+     - same-cluster PE operand or egress lane, through the switch
+     - 3
+     - result at ``E4(s)``, switch loads at ``E2(s+3)``
+   * - result register
+     - PE operand in the next cluster
+     - 5
+     - switch to link output at ``E2(s+3)``, link input one edge later,
+       neighbour's switch one edge after that: three cycles from result
+       to operand
+   * - accumulator (MUL, MAC)
+     - MAC or ACC of the same PE
+     - 1
+     - the accumulator loop closes in one cycle
+   * - compare flag
+     - SEL of the same PE
+     - 1
+     - flag and SEL both act in S4
+   * - compare flag
+     - predicated data write (B0)
+     - 4
+     - the flag is read at decode (S1)
+   * - register file write
+     - register file read
+     - 5
+     - written at ``E5(s)``, read ahead of ``E1``; no bypass
+   * - data memory write
+     - data memory read
+     - 5
+     - written at ``E5(s)``, read address captured at ``E1``
+
+The compiler limit for a PE-to-PE transfer into the next cluster is four
+cycles, so the three cycles above leave one spare. A register-file or
+data-memory read closer than five slots to the write returns the old value.
+At exactly four slots the data SRAM sees the read and the write to one row
+at the same edge and returns the old row.
+
+Processing element
+------------------
+
+A PE is a 16-bit datapath with a 16-entry register file in flops, a 40-bit
+accumulator, a compare flag and a 16-bit result register. All values are
+signed two's complement. Operand A and operand B each come from one of four
+sources that the context word selects: a register-file port, the lane of the
+data memory at the read address, the PE's switch output, or the immediate.
+
+Context word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``op``
+     - operation, below
+   * - 7:4
+     - ``dst``
+     - register-file write index
+   * - 8
+     - ``rf_we``
+     - write the result register to ``dst`` in S5
+   * - 10:9
+     - ``src_a``
+     - operand A source: 0 register port A, 1 data memory, 2 switch,
+       3 immediate
+   * - 12:11
+     - ``src_b``
+     - operand B source, same encoding
+   * - 16:13
+     - ``reg_a``
+     - register-file read index A
+   * - 20:17
+     - ``reg_b``
+     - register-file read index B
+   * - 36:21
+     - ``imm``
+     - 16-bit immediate
+   * - 45:37
+     - ``rd_addr``
+     - data memory read sample address (row 8:2, lane 1:0)
+   * - 46
+     - ``dm_we``
+     - write the result register to the data memory in S5
+   * - 55:47
+     - ``wr_addr``
+     - data memory write sample address (row 8:2, lane 1:0)
+   * - 62:56
+     - reserved
+     - ignored
+   * - 63
+     - ``pred``
+     - predicate: ignored in A0; in B0 the data memory write proceeds only
+       if the compare flag is set
+
+Both operands that select the data memory read the same lane, since a PE has
+one read address.
+
+Operations
+~~~~~~~~~~
+
+``b4`` is ``b[3:0]``. ``sat16`` clamps to -32768 and 32767.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - Name
+     - Effect in S3 and S4
+   * - 0
+     - NOP
+     - nothing
+   * - 1
+     - ADD
+     - result = a + b, wrapping to 16 bits
+   * - 2
+     - SUB
+     - result = a - b, wrapping to 16 bits
+   * - 3
+     - MUL
+     - accumulator = a * b, sign-extended to 40 bits
+   * - 4
+     - MAC
+     - accumulator = accumulator + a * b, wrapping to 40 bits
+   * - 5
+     - ACC
+     - result = sat16(accumulator >>> b4)
+   * - 6
+     - SHL
+     - result = sat16(a << b4)
+   * - 7
+     - SHR
+     - result = a >>> b4
+   * - 8
+     - MIN
+     - flag = (a < b); result = flag ? a : b
+   * - 9
+     - MAX
+     - flag = (a > b); result = flag ? a : b
+   * - 10
+     - CEQ
+     - flag = (a == b); result = a
+   * - 11
+     - SEL
+     - result = flag ? a : b, with the flag as it stands
+   * - 12 to 15
+     - reserved
+     - as NOP
+
+Operations that do not name the result register leave it unchanged, so
+``rf_we`` and ``dm_we`` with MUL, MAC or NOP write the value it already
+holds. The register file and data memory writes always take the result
+register as it stands after S4 of their own slot. Each side effect needs the
+slot's valid bit.
+
+A PE write to the data memory writes one 16-bit lane of a 64-bit row, using
+the SRAM's bit mask; the lane is ``wr_addr[1:0]``, where lane ``k`` is bits
+``16k+15:16k`` of the row.
+
+Cluster
+-------
+
+The cluster holds four PEs, the slot-table SRAM with its select register,
+the 8x8 switch, two link input and two link output registers, two ingress
+and two egress lane registers, the load stage, the offload stage and the
+clock root.
+
+Switch and slot-table word
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The switch is one register stage. It loads its outputs at ``E2`` with the
+selects that the slot-table word put into the select register at ``E1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Select value
+     - Switch input
+   * - 0 to 3
+     - result register of PE0 to PE3
+   * - 4
+     - link input from the west neighbour
+   * - 5
+     - link input from the east neighbour
+   * - 6
+     - ingress lane 0
+   * - 7
+     - ingress lane 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot-table bits
+     - Field
+   * - 3k+2:3k, k = 0 to 3
+     - select of PE k's switch operand
+   * - 14:12
+     - select of the link output to the west
+   * - 17:15
+     - select of the link output to the east
+   * - 20:18
+     - select of egress lane 0
+   * - 23:21
+     - select of egress lane 1
+   * - 24
+     - egress lane 0 valid
+   * - 25
+     - egress lane 1 valid
+   * - 26
+     - link output to the west valid
+   * - 27
+     - link output to the east valid
+   * - 31:28
+     - reserved, ignored
+
+An output's valid is its lane-control bit and the slot's valid bit. A link
+input register loads only when the neighbour's valid is set, so a link word
+stays on the switch input until the next valid word replaces it. Link words
+from outside the row (west of cluster 0, east of cluster 7) never arrive.
+
+Ingress lanes are driven by the spine tap and change only when a slot that
+takes an ingress beat reaches the cluster, so a program can read one beat
+on several slots.
+
+Load and offload stages
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The load bus writes one word a cycle into a context memory (64 bits), a
+data memory row (64 bits, all lanes) or the slot table (32 bits), or asks
+for one data sample to be offloaded. Loads and offloads come only while the
+array is idle, so they never meet a PE access. An offload request reads
+one sample and sends it west on the offload chain, which every other
+cluster passes on one register a hop. The command sequencer keeps the words
+of only one cluster in the chain at a time.
+
+Clock root
+~~~~~~~~~~
+
+``pea_clock_gate`` closes the array branch for the cycle after a hold item
+reaches the pins. It is open during reset, idle, load and offload, and it
+passes the clock whenever ``scan_en`` is high. The slot, valid and hold
+input registers, the reset register and the gate's enable are on the
+free-running branch; the SRAM clock pins and every other register are on
+the array branch.
+
+Status
+~~~~~~
+
+``st_active`` is high while any slot, link or egress valid is in the
+cluster's pipeline. The top uses it to find the end of a run's drain.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - AXI4-Lite slave and registers
+     - ``cfg_clk``
+     - commands, status, load and offload windows, interrupt
+   * - Command sequencer
+     - ``core_clk``
+     - load bus, run start, offload requests and the offload buffer
+   * - Global slot counter
+     - ``core_clk``
+     - issue table, slots, hold items, ingress pops, egress credit
+   * - Ingress distributor
+     - ``core_clk``
+     - ingress FIFO at the west end; beats travel east with the items
+   * - Egress collector
+     - ``core_clk``
+     - gathers the clusters' egress lanes into 128-bit beats, egress FIFO
+       at the east end
+   * - Spine taps
+     - ``core_clk``
+     - one a cluster: item broadcast, ingress lane select, egress stage,
+       load bus stage, reset stage
+
+The spine is the strip below the clusters that carries every bus from the
+west end to the east end. No spine stage spans more than 250 um of wire,
+so every bus has one register stage at each tap (a cluster pitch is
+136 um).
+
+Broadcast
+~~~~~~~~~
+
+Items leave the slot counter at the west end and pass one register a tap
+down the spine. Each tap delays them further so that every cluster, and
+every array stage of the spine, sees an item in the same cycle. Tap ``i``
+adds ``7 - i`` registers.
+
+Ingress
+~~~~~~~
+
+The ingress FIFO takes 128-bit AXI4-Stream beats, eight 16-bit lanes with
+lane ``k`` in bits ``16k+15:16k``. The slot counter pops one beat for each
+slot whose issue-table entry says that it takes a beat, in the cycle it
+issues that slot, and the beat travels with the slot down the spine. Each
+tap picks two of the eight lanes for its cluster, as set in the
+``INGRESS_MAP`` registers, and presents them on the cluster's ingress pins
+one cycle after the slot's item. The cluster registers them at ``E0`` and
+again at ``E1``, and its switch uses them at ``E2``.
+
+``s_axis_tlast`` travels with its beat. When the beat is popped, it sets
+``IRQ_STATUS.ingress_last``.
+
+Egress
+~~~~~~
+
+Each tap registers its cluster's egress lanes at every array edge and
+delays cluster ``i``'s lanes by ``i`` array edges, so that lanes of the
+same slot meet a beat that moves east one tap an array edge. At each tap
+the two lanes are placed in the beat lanes that ``EGRESS_MAP`` gives for
+that cluster, and only while their valid is set. Where two valid lanes of
+one slot map to the same beat lane, the beat carries their bitwise OR; the
+compiler avoids it. At the east end the beat enters the egress FIFO if the
+slot's issue-table entry says that it produces a beat, with ``tlast`` from
+the entry. Lanes that no valid egress lane fills are zero.
+
+Issue table and credit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slot counter keeps an issue table of 256 entries, loaded through the
+load window. Entry bit 0 says that the slot takes an ingress beat, bit 1
+that it produces an egress beat, and bit 2 that this beat ends a packet
+(``m_axis_tlast``). A program produces at most one egress beat a slot.
+
+The counter issues a hold item instead of the next slot when that slot
+takes a beat and the ingress FIFO is empty, or when it produces a beat and
+the egress FIFO has no free entry beyond the beats of the slots already in
+flight. A hold item is one cycle; the counter tries again the next cycle.
+
+Run
+~~~
+
+RUN takes a start slot, an end slot and a repeat count ``R``. The counter
+issues the slots from start to end, counting up modulo 256, ``R + 1``
+times, with hold items where the credit rules require them, and then idle
+items. The run is complete when the last slot has left the pipelines of
+every cluster (``st_active`` low everywhere), every egress beat of the run
+is in the egress FIFO, and at least the broadcast latency plus the pipeline
+depth has passed since the last slot; ``IRQ_STATUS.run_done`` is then set.
+``RUN_SLOTS`` and ``RUN_HOLDS`` count the slots and hold items of the
+current or last run.
+
+Offload
+~~~~~~~
+
+OFFLOAD reads ``OFFLOAD_COUNT`` samples from one PE's data memory, from
+``OFFLOAD_ADDR`` upward, wrapping at 512. The sequencer sends one read
+request a cycle on the load bus while its offload buffer has room for every
+word in flight, and the words return over the offload chain into the
+buffer. The host reads them in order from ``OFFLOAD_DATA``; a read of an
+empty buffer returns the valid bit clear and pops nothing, and no word is
+ever made up to fill the chain's latency. The offload is complete, and
+``IRQ_STATUS.offload_done`` is set, when the last word has been read.
+
+Sizes and margins
+-----------------
+
+Egress FIFO
+~~~~~~~~~~~
+
+A beat is in flight from the slot counter's decision to its push into the
+egress FIFO. That loop is the broadcast (one register at the counter, eight
+taps and the equalizing delays: 9 cycles to every cluster pin), the cluster
+pipeline to the egress register (``E0`` to ``E2``: 3 cycles), the tap's
+egress register (1), the collector (7 taps east and the equalizing delay:
+8), and the FIFO write (1), 22 cycles in all. To issue a beat-producing
+slot every cycle while the consumer takes a beat every cycle, the FIFO must
+hold the beats in flight plus the one being read and one for the registered
+``tvalid``, so its depth is 24 beats.
+
+Ingress FIFO
+~~~~~~~~~~~~
+
+``s_axis_tready`` comes from a register, so a full FIFO is seen one cycle
+late, and the pop decision is made in the same cycle as the pop. To take a
+beat every cycle with ``tready`` held high the FIFO needs two entries
+beyond the one being popped; it has 4.
+
+Offload buffer
+~~~~~~~~~~~~~~
+
+A request reaches cluster 7 after 9 cycles, is read in 3 and returns over 8
+chain hops and a top register: about 21 cycles. AXI4-Lite reads take at
+least four core cycles each, so a buffer of 8 words keeps the host busy; the
+offload rate is set by the host's reads.
+
+Reset
+~~~~~
+
+Each clock domain has its own reset port, asserted asynchronously and
+released through a two-flop synchronizer (``pea_reset_sync``). All other
+registers reset synchronously, because the kit's scan flops have no
+asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+   * - ``core_rst_n`` alone
+     - Resets the command sequencer, slot counter, FIFOs, spine and, through
+       each tap's reset stage, every cluster. A run or offload in progress
+       stops with no completion event; FIFO contents and offload words are
+       dropped. ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. SRAM
+       contents and the issue table are kept. The AXI4-Lite side goes on:
+       ``STATUS.core_ready`` reads 0, and commands and load writes get
+       SLVERR until the reset has been released.
+   * - ``cfg_rst_n`` alone
+     - Resets the AXI4-Lite slave and every register in the map to its
+       reset value. ``awready``, ``wready`` and ``arready`` fall at once.
+       A run or offload in progress goes on; its completion sets its
+       ``IRQ_STATUS`` bit if it comes after the reset is released.
+   * - both
+     - As both rows above.
+
+A cluster's ``rst_n`` comes from its tap, registered, and is held for 16
+cycles after the core reset releases, longer than the pipeline is deep. The
+clock gate is open during reset so that every register sees the reset.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``core_clk``
+     - 1.111 ns
+     - top port, west edge
+   * - ``cfg_clk``
+     - 2.222 ns
+     - top port, west edge; divided by two from ``core_clk`` by the chip's
+       clock controller, rising edges aligned at the pins
+   * - both in scan shift
+     - 10 ns
+     - tester
+
+The two clocks are one timing domain. Paths between them are timed as
+synchronous paths: a ``cfg_clk`` register feeds ``core_clk`` registers one
+``core_clk`` period later, and a ``core_clk`` register feeds ``cfg_clk``
+registers at the next ``cfg_clk`` edge, which the timer takes as one
+``core_clk`` period. A command from the AXI4-Lite side is a strobe that is
+high for one ``cfg_clk`` cycle, two ``core_clk`` cycles, and the core side
+acts on its rising edge. An event from the core side is stretched to two
+``core_clk`` cycles, so exactly one ``cfg_clk`` edge samples it. The
+``cfg_clk`` tree is delayed at its root so that its registers arrive within
+100 ps of the ``core_clk`` registers they exchange data with.
+
+The ``func`` mode holds ``scan_mode`` and ``scan_en`` at 0. The ``shift``
+mode holds both at 1 and clocks both ports at 10 ns.
+
+B0 stepping
+-----------
+
+In B0 a data memory write whose context word has ``pred`` set proceeds only
+if the PE's compare flag is set. The flag is taken as it stands when the
+writing slot is decoded (S1), so a predicated write sees compares at least
+four slots before it. The gate sits at the decoder, ahead of the first
+register of the write-enable path, which costs about 20 gates and one flop
+a PE. The A0 layout leaves room for 150 cells beside that register in each
+PE bay, and the registers on the path keep stable names
+(``u_pe*/dm_we_s2_reg``).
+
+Utilization
+-----------
+
+Utilization is the area of the placed standard cells (logic, buffers,
+clock tree cells and taps, but no fill or decap) over the core area less
+the macros. The cluster outline is sized so that this is 53% in the routed
+cluster. The sign-off command's ``utilisation_pct`` counts the macros too
+and reads about 17 points higher on the same layout.
