@@ -335,6 +335,9 @@ with the item of slot ``s`` on the ``sl_`` pins in cycle ``c``:
    * - ``ol_out_*`` for a word on the ``ol_in_`` pins in cycle ``r``
      - ``r + 1``
 
+The data on ``eg_lane*``, ``lw_out_data``, ``le_out_data`` and
+``ol_out_data`` is undefined while its valid is low.
+
 In the top, cluster ``i``'s ``le_out_*`` drives cluster ``i+1``'s
 ``lw_in_*``, cluster ``i+1``'s ``lw_out_*`` drives cluster ``i``'s
 ``le_in_*`` and ``ol_out_*`` drives cluster ``i``'s ``ol_in_*``. Cluster

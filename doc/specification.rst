@@ -90,7 +90,8 @@ at ``E0(s)``.
      - Work
      - Ends with
    * - S0
-     - slot index registered next to the context SRAM and slot-table pins
+     - slot index registered on the free-running branch and driven to the
+       context SRAM and slot-table pins
      - SRAMs capture the index at ``E0``
    * - S1
      - context word decoded, register file read (two ports), data SRAM
@@ -354,6 +355,9 @@ input register loads only when the neighbour's valid is set, so a link word
 stays on the switch input until the next valid word replaces it. Link words
 from outside the row (west of cluster 0, east of cluster 7) never arrive.
 
+With three PEs, select value 3 reads zero and an offload request for PE 3
+returns a zero word.
+
 Ingress lanes are driven by the spine tap and change only when a slot that
 takes an ingress beat reaches the cluster, so a program can read one beat
 on several slots.
@@ -374,7 +378,7 @@ Clock root
 
 ``pea_clock_gate`` closes the array branch for the cycle after a hold item
 reaches the pins. It is open during reset, idle, load and offload, and it
-passes the clock whenever ``scan_en`` is high. The slot, valid and hold
+passes the clock whenever ``scan_en`` or ``scan_mode`` is high. The slot, valid and hold
 input registers, the reset register and the gate's enable are on the
 free-running branch; the SRAM clock pins and every other register are on
 the array branch.
@@ -383,7 +387,9 @@ Status
 ~~~~~~
 
 ``st_active`` is high while any slot, link or egress valid is in the
-cluster's pipeline. The top uses it to find the end of a run's drain.
+cluster's pipeline. The top uses it to find the end of a run's drain. It
+comes from a register, so it rises two cycles after a slot reaches the
+``sl_`` pins and falls one cycle after the last valid has left.
 
 Top
 ---
@@ -555,6 +561,10 @@ asynchronous reset.
    * - both
      - As both rows above.
 
+A cluster reset clears the valid bits, the write enables and the compare
+flags. The register files, accumulators, result and operand registers are
+not reset and are unknown until a slot writes them.
+
 A cluster's ``rst_n`` comes from its tap, registered, and is held for 16
 cycles after the core reset releases, longer than the pipeline is deep. The
 clock gate is open during reset so that every register sees the reset.
@@ -603,7 +613,7 @@ four slots before it. The gate sits at the decoder, ahead of the first
 register of the write-enable path, which costs about 20 gates and one flop
 a PE. The A0 layout leaves room for 150 cells beside that register in each
 PE bay, and the registers on the path keep stable names
-(``u_pe*/dm_we_s2_reg``).
+(``pe[k].u_pe.dm_we_s2`` in the RTL, k from 0 to ``NUM_PE`` - 1).
 
 Utilization
 -----------

@@ -1,0 +1,95 @@
+Microburst-PEA integration notes
+================================
+
+The array is delivered as one hard macro, ``pea_top``, which holds eight
+copies of the hardened ``pea_cluster``. It sits in the channel between the
+L2 processor subsystem to the north and the DDR controller to the south, so
+it has no signal pins on its long edges. Its interfaces are on the west edge
+(clocks, resets, AXI4-Lite, ingress stream, scan inputs) and the east edge
+(egress stream, scan outputs).
+
+Clocks
+------
+
+``core_clk`` (1.111 ns) and ``cfg_clk`` (2.222 ns) come from the chip's clock
+controller, which divides ``core_clk`` by two to make ``cfg_clk``. The two
+clocks must reach the ``pea_top`` pins with their rising edges aligned, to
+within the skew budget below, because every path between the AXI4-Lite
+registers and the array is timed as a synchronous path. The array's own
+tree then keeps its ``cfg_clk`` registers within 100 ps of the ``core_clk``
+registers they exchange data with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement at the ``pea_top`` pins
+   * - ``core_clk`` period
+     - 1.111 ns or longer
+   * - ``cfg_clk``
+     - ``core_clk`` divided by two, rising edges aligned
+   * - Skew between the two pins
+     - at most 20 ps, either sign
+   * - Scan shift
+     - both pins driven by the tester at 10 ns, ``scan_mode`` and
+       ``scan_en`` high
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
+through the array's own synchronizers, so they may come straight from the
+chip's reset controller. They are independent: either can be asserted while
+the other domain keeps working, as the specification's reset table says.
+
+The recommended sequence at power-up is:
+
+1. Hold both resets low while the clocks start.
+2. Release ``cfg_rst_n``, then ``core_rst_n``, each at least two clock
+   cycles of its domain after the clocks are stable.
+3. Poll ``STATUS.core_ready`` before the first load or command.
+
+While ``core_rst_n`` is low the stream interfaces accept and offer nothing:
+``s_axis_tready`` and ``m_axis_tvalid`` are held low.
+
+Pins
+----
+
+The pin order on each edge is given by the top-level floorplan script and
+is listed, generated, with the hand-off views. The groups from south to
+north are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Groups, south to north
+   * - West
+     - scan controls and ``scan_in``, resets and clocks at the middle of the
+       spine height, AXI4-Lite, ingress stream
+   * - East
+     - egress stream, ``scan_out``
+
+Every input is driven in the constraints by ``BUFx4_ASAP7_75t_R`` and every
+output is loaded with 10 fF. The ingress and egress streams have 0.5 ns of
+outside delay on ``core_clk`` and AXI4-Lite and ``cfg_irq`` have 1.1 ns on
+``cfg_clk``, counted from the mean clock arrival at the array's registers.
+
+Power
+-----
+
+The array runs from one supply, VDD at 0.7 V typical, with VSS. The top's
+grid is a mesh on M8 and M9 that drops through M7 and M6 onto the
+clusters' M5 power pins. It must be fed at the chip's bump sites over the
+array, and its static drop is budgeted at 2.0% from those feed points to
+the cluster pins; each cluster adds at most 1.0% inside. The feed points
+and bump pitch are stated with the top-level power grid.
+
+Scan
+----
+
+Scan chains 0 to 19 thread chain ``k`` of clusters 0 to 7 in turn and are
+about 1,000 flops long at most. The top's own ``core_clk`` registers are on
+chains 20 to 30 and its ``cfg_clk`` registers on chain 31. Chains that
+cross from one clock tree to another hold a lockup latch. A chain's length
+and order are listed with the hand-off views.
