@@ -371,12 +371,15 @@ A write to COMMAND or LOAD_DATA_HI acts whatever the strobes.
      - RO
      - 0
      - 0 ``busy`` (run, offload or load in progress), 1 ``running``,
-       2 ``offloading``, 3 ``core_ready`` (core reset released)
+       2 ``offloading``, 3 ``core_ready`` (the core reset and the
+       clusters' reset stretch are over, about 34 ``core_clk`` cycles after
+       ``core_rst_n`` rises)
    * - 0x08
      - COMMAND
      - WO
      - 
-     - 1:0 ``op``: 1 RUN, 2 OFFLOAD; 0 and 3 get SLVERR
+     - 1:0 ``op``: 1 RUN, 2 OFFLOAD; 0 and 3 get SLVERR and do not set
+       ``IRQ_STATUS.error``
    * - 0x0C
      - IRQ_STATUS
      - RW1C
@@ -424,7 +427,8 @@ A write to COMMAND or LOAD_DATA_HI acts whatever the strobes.
      - OFFLOAD_COUNT
      - RW
      - 0
-     - 9:0 number of samples, 0 to 512
+     - 9:0 number of samples, 0 to 512; 0 sets ``offload_done`` at once,
+       and larger counts read on with the address wrapping
    * - 0x30
      - OFFLOAD_DATA
      - RO
@@ -464,6 +468,9 @@ A write to COMMAND or LOAD_DATA_HI acts whatever the strobes.
      - hold items issued in the current or last run
 
 A read or write of any other offset gets SLVERR; a read then returns zero.
+A write to a read-only register is ignored, and a read of COMMAND or
+LOAD_DATA_HI returns zero, both with OKAY. An event sets its IRQ_STATUS bit
+even in the cycle of a write that clears it.
 
 Load window
 ~~~~~~~~~~~
@@ -493,19 +500,19 @@ Where requests meet
        cycle
      - the read returns the value before the write
    * - Write address and write data
-     - accepted together, in the cycle both are valid and no response is
-       waiting; ``awready`` and ``wready`` rise together
+     - accepted together: ``awready`` and ``wready`` rise together for one
+       cycle, the cycle after both are valid with no response waiting
    * - Write and read requests waiting in the same cycle
      - both are accepted; the channels are independent
    * - LOAD_DATA_HI write while STATUS.busy, or while the core reset is
-       asserted or not yet released
+       asserted or ``STATUS.core_ready`` is 0
      - SLVERR, the word is not loaded, LOAD_ADDR is not advanced, and
        ``IRQ_STATUS.error`` is set
    * - COMMAND write while STATUS.busy (a command while another runs,
        offload during a run) or while ``core_ready`` is 0
      - SLVERR, no effect on the command in progress, ``IRQ_STATUS.error``
        is set
-   * - Register writes other than the load window and COMMAND during a run
+   * - Register writes other than LOAD_DATA_HI and COMMAND during a run
      - take effect; RUN_RANGE, RUN_REPEAT and the maps are read only at
        RUN, so the run in progress is unchanged
    * - OFFLOAD_DATA read of an empty buffer
@@ -514,7 +521,8 @@ Where requests meet
      - the FIFO fills to 4 beats and ``s_axis_tready`` falls
    * - ``m_axis_tready`` low
      - egress beats stay in the FIFO; the slot counter issues hold items
-       when the FIFO lacks room for every beat in flight, so no beat is lost
+       when the FIFO lacks room for every beat in flight, so no beat is
+       lost, and the rest of the run waits in the array
    * - Data memory read and write of one row at the same edge
      - the read returns the row as it was before the write
    * - ``core_rst_n`` asserted in mid-transfer

@@ -429,6 +429,10 @@ so every bus has one register stage at each tap (a cluster pitch is
 Broadcast
 ~~~~~~~~~
 
+The ``INGRESS_MAP`` and ``EGRESS_MAP`` registers are sent down the load
+bus as two map words when a run starts, and each tap keeps its cluster's
+bytes.
+
 Items leave the slot counter at the west end and pass one register a tap
 down the spine. Each tap delays them further so that every cluster, and
 every array stage of the spine, sees an item in the same cycle. Tap ``i``
@@ -472,8 +476,7 @@ that it produces an egress beat, and bit 2 that this beat ends a packet
 
 The counter issues a hold item instead of the next slot when that slot
 takes a beat and the ingress FIFO is empty, or when it produces a beat and
-the egress FIFO has no free entry beyond the beats of the slots already in
-flight. A hold item is one cycle; the counter tries again the next cycle.
+31 beats are already issued and not yet seen popped at the counter. A hold item is one cycle; the counter tries again the next cycle.
 
 Run
 ~~~
@@ -483,8 +486,7 @@ issues the slots from start to end, counting up modulo 256, ``R + 1``
 times, with hold items where the credit rules require them, and then idle
 items. The run is complete when the last slot has left the pipelines of
 every cluster (``st_active`` low everywhere), every egress beat of the run
-is in the egress FIFO, and at least the broadcast latency plus the pipeline
-depth has passed since the last slot; ``IRQ_STATUS.run_done`` is then set.
+is in the egress FIFO, and at least 33 cycles have passed since the last slot was issued; ``IRQ_STATUS.run_done`` is then set.
 ``RUN_SLOTS`` and ``RUN_HOLDS`` count the slots and hold items of the
 current or last run.
 
@@ -506,15 +508,19 @@ Sizes and margins
 Egress FIFO
 ~~~~~~~~~~~
 
-A beat is in flight from the slot counter's decision to its push into the
-egress FIFO. That loop is the broadcast (one register at the counter, eight
-taps and the equalizing delays: 9 cycles to every cluster pin), the cluster
-pipeline to the egress register (``E0`` to ``E2``: 3 cycles), the tap's
-egress register (1), the collector (7 taps east and the equalizing delay:
-8), and the FIFO write (1), 22 cycles in all. To issue a beat-producing
-slot every cycle while the consumer takes a beat every cycle, the FIFO must
-hold the beats in flight plus the one being read and one for the registered
-``tvalid``, so its depth is 24 beats.
+A beat holds credit from the slot counter's decision until the counter
+sees it popped. The beat reaches the FIFO in 23 cycles: the broadcast (9
+cycles to every cluster pin, one register at the counter, ``i + 1`` taps
+and ``7 - i`` equalizing registers), the cluster's slot input register and
+its pipeline to the egress register (4), the tap's egress register (1), the
+collector (8) and the FIFO write (1). A pop then takes 8 cycles to reach
+the counter at the west end, one tap register at a time. To issue a
+beat-producing slot every cycle while the consumer takes a beat every
+cycle, the FIFO must hold every beat issued and not yet seen popped, so its
+depth is 31 beats. Simulation agrees: at 30 beats a full-rate stream of
+2,000 slots took 104 hold items, and at 24 beats it took 3,102 cycles.
+The plan's estimate of 24 beats left out the slot input register and the
+credit's way back.
 
 Ingress FIFO
 ~~~~~~~~~~~~
@@ -552,7 +558,10 @@ asynchronous reset.
        dropped. ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. SRAM
        contents and the issue table are kept. The AXI4-Lite side goes on:
        ``STATUS.core_ready`` reads 0, and commands and load writes get
-       SLVERR until the reset has been released.
+       SLVERR until ``STATUS.core_ready`` reads 1. Every unit of the top
+       leaves reset with the clusters, from the stretched spine reset, so no
+       stale push, credit or chain word gets in after a short reset;
+       ``s_axis_tready`` rises about 19 cycles after ``core_rst_n`` rises.
    * - ``cfg_rst_n`` alone
      - Resets the AXI4-Lite slave and every register in the map to its
        reset value. ``awready``, ``wready`` and ``arready`` fall at once.

@@ -1,0 +1,169 @@
+Timing constraints
+==================
+
+Each level has one SDC per mode in ``constraints/``: ``func`` and ``shift``
+for ``pea_top`` and for ``pea_cluster``. The clock definitions and the case
+analysis of each mode stand in its own file, which then sources the level's
+common file with the uncertainty, the derates, the drivers and loads, the
+port budgets and the exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``cfg_clk``
+     - ``scan_mode``, ``scan_en``
+   * - ``func``
+     - 1111 ps
+     - 2222 ps, rising edges on ``core_clk``'s
+     - 0
+   * - ``shift``
+     - 10000 ps
+     - 10000 ps, in phase
+     - 1
+
+Both clocks are top ports and are created there, so no generated clock is
+needed. Because ``cfg_clk`` is ``core_clk`` divided by two with aligned
+rising edges, the timer sees one domain: a path from ``cfg_clk`` to
+``core_clk`` gets 1111 ps, and a path the other way gets the 1111 ps from
+the later ``core_clk`` edge to the next ``cfg_clk`` edge. There are no clock
+groups and no false paths between them.
+
+Every mode uses 35 ps of setup and 10 ps of hold uncertainty, and 5% early
+and late derates on all cells and nets. The SRAM views are typical only, so
+the cluster derates their arcs and checks by 10%, which turns the 218 ps
+clock to output of ``fakeram_256x64`` into 240 ps and its 50 ps setup into
+55 ps.
+
+Port budgets count from the mean clock arrival at the registers
+(``at_mean_arrival``), so they stay right once the clock tree is built.
+Every input is driven by ``BUFx4_ASAP7_75t_R``, the clocks too, and every
+output drives 10 fF. The timing views of a level are written from
+``LEVEL.view.sdc``, which drops the driving cells because they would
+otherwise be counted into every arc of the view.
+
+Top scan ports
+--------------
+
+In ``shift`` the tester drives the chains through the chip's test pads and
+routing, so ``scan_in`` and ``scan_out`` get 4000 ps of outside delay each
+and the top keeps 2000 ps of the 10 ns period for the wire from the west
+pins to cluster 0 and from cluster 7, or the last flop of a top chain, to
+the east pins. In ``func`` the chains are idle, and the scan ports get the
+500 ps budget of the stream interfaces.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` have no input delay, since they are
+asserted asynchronously and released through ``pea_reset_sync``. Every path
+from such a pin is bounded by ``set_max_delay -ignore_clock_latency`` to
+one period of its own clock, and its hold (removal) check is dropped,
+because the second synchronizer stage takes the release.
+
+The synchronizer output also gates the ready and valid outputs, which fall
+as soon as the reset is asserted, with no clock. The timer only follows a
+path through the synchronizer's asynchronous clear when the top's SDC sets
+``sta_preset_clear_arcs_enabled``, and then it bounds those paths to one
+period from the reset pin to the register outside. The output budget counts
+inside that bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Gated outputs
+     - Bound (ps)
+     - Left inside the top (ps)
+   * - ``core_rst_n``
+     - ``s_axis_tready``, ``m_axis_tvalid``
+     - 1111
+     - 611
+   * - ``cfg_rst_n``
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - 2222
+     - 1122
+
+For example, a ``core_rst_n`` assertion that reaches the pin right at the
+mean clock arrival has reached ``m_axis_tvalid`` 611 ps later at the
+latest, so the downstream register sees ``tvalid`` low at the next edge and
+no beat moves in that cycle.
+
+Cluster port budgets
+--------------------
+
+Every cluster port is registered within about 10 um of its pin, and every
+net outside the cluster starts or ends at a register close by: a spine tap
+under the south edge, or the neighbour's port register across the 8 um
+channel on the west and east edges. Neither side of such a hop needs much
+of the cycle, so the outside gets a budget of about half the period and the
+inside keeps the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prefix
+     - Direction
+     - Budget, max and min (ps)
+     - Reason
+   * - ``rst_n``, ``sl_``, ``ld_``, ``ig_``
+     - in
+     - 550, 0
+     - from a tap register under the south edge
+   * - ``eg_``, ``st_``
+     - out
+     - 550, 0
+     - into a tap register under the south edge
+   * - ``lw_in_``, ``le_in_``, ``ol_in_``
+     - in
+     - 550, -50
+     - from the neighbour's output register across the channel; the
+       receiving side keeps the hold margin
+   * - ``lw_out_``, ``le_out_``, ``ol_out_``
+     - out
+     - 550, 0
+     - into the neighbour's input register across the channel
+   * - ``scan_in``
+     - in
+     - 550, -50 in ``func``; 5000, -50 in ``shift``
+     - the west neighbour's last scan flop, as a link
+   * - ``scan_out``
+     - out
+     - 550, 0 in ``func``; 5000, 0 in ``shift``
+     - the east neighbour's first scan flop, as a link
+
+``scan_mode`` and ``scan_en`` are constant in each mode and have no budget.
+
+Tap interface. At the slow corner the tap's flop has about 70 ps from
+clock to output, the wire of up to 50 um with one buffer takes about
+35 ps, and the two registers may be up to 100 ps apart in clock arrival
+(the specification's skew limit). The top therefore needs about 205 ps of
+its 550 ps. Inside, a 10 um wire, the input buffer and the setup time take
+about 60 ps of the 526 ps that remain after the uncertainty
+(1111 - 35 - 550).
+
+Links. A link word leaves one cluster's output register and must reach the
+neighbour's input register in the same cycle. With ``X`` the output budget
+of the sender and ``Y`` the input budget of the receiver, each side may use
+up to ``1076 - X`` and ``1076 - Y`` ps, so the hop closes whenever
+``X + Y >= 1076 + wire``. The wire across the channel and the two 10 um
+pin wires take about 5 ps, and ``550 + 550 = 1100`` leaves 19 ps. Because
+each side also counts the 35 ps uncertainty that the hop counts once, the
+mean clock arrivals of two neighbours may differ by about 50 ps before the
+hop fails. The top's tree must keep them closer than that.
+
+Hold across the channel. The two clusters share the top's clock trunk up to
+its last branch, and for clusters 3 and 4 only up to the root in the middle
+of the spine. Their unshared clock paths are each at most about 500 ps at
+the slow corner: the cluster's own tree of about 300 ps and a trunk branch.
+A 5% derate either way moves the two arrivals apart by up to 50 ps, so a
+link word may change up to 50 ps before the receiver's mean clock arrival.
+The receiving cluster keeps that margin with delay cells next to its input
+registers, because the 8 um channel has no room for them. Outputs have a
+minimum budget of 0, which a register output meets by its clock to output.
+On the south edge the top keeps the hold margin itself, since the spine has
+room for delay cells.
+
+Scan shift. A chain hop between neighbours is a link hop at 10 ns, so each
+side gets half the period and the inputs keep the same 50 ps hold margin.

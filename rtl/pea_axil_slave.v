@@ -1,0 +1,354 @@
+// AXI4-Lite slave and register map on cfg_clk. The write and read channels
+// are independent and take one transfer at a time, and a write takes address
+// and data together when no response is waiting. Commands, load words and buffer pops
+// leave as one-cycle strobes next to fields that stay put until the core
+// has sampled them, and the core's stretched events set IRQ_STATUS.
+module pea_axil_slave (
+    input  wire        clock,
+    input  wire        reset_n,
+    input  wire        core_reset_n,
+
+    // AXI4-Lite
+    input  wire [15:0] s_axil_awaddr,
+    input  wire        s_axil_awvalid,
+    output wire        s_axil_awready,
+    input  wire [31:0] s_axil_wdata,
+    input  wire [3:0]  s_axil_wstrb,
+    input  wire        s_axil_wvalid,
+    output wire        s_axil_wready,
+    output reg  [1:0]  s_axil_bresp,
+    output reg         s_axil_bvalid,
+    input  wire        s_axil_bready,
+    input  wire [15:0] s_axil_araddr,
+    input  wire        s_axil_arvalid,
+    output wire        s_axil_arready,
+    output reg  [31:0] s_axil_rdata,
+    output reg  [1:0]  s_axil_rresp,
+    output reg         s_axil_rvalid,
+    input  wire        s_axil_rready,
+    output reg         cfg_irq,
+
+    // from the core side
+    input  wire        core_ready,
+    input  wire        core_running,
+    input  wire        core_offloading,
+    input  wire        run_done_event,
+    input  wire        offload_done_event,
+    input  wire        ingress_last_event,
+    input  wire [15:0] offload_head,
+    input  wire        offload_head_valid,
+    input  wire [31:0] run_slots,
+    input  wire [31:0] run_holds,
+
+    // to the core side
+    output reg         run_strobe,
+    output reg         offload_strobe,
+    output reg         load_strobe,
+    output reg         pop_strobe,
+    output reg  [15:0] run_range,
+    output reg  [15:0] run_repeat,
+    output wire [47:0] ingress_map,
+    output wire [47:0] egress_map,
+    output reg  [8:0]  offload_address,
+    output reg  [1:0]  offload_pe,
+    output reg  [2:0]  offload_cluster,
+    output reg  [9:0]  offload_count,
+    output reg  [15:0] load_target,
+    output wire [63:0] load_word
+);
+
+// word offsets
+localparam [13:0] ID = 14'd0;
+localparam [13:0] STATUS = 14'd1;
+localparam [13:0] COMMAND = 14'd2;
+localparam [13:0] IRQ_STATUS = 14'd3;
+localparam [13:0] IRQ_ENABLE = 14'd4;
+localparam [13:0] RUN_RANGE = 14'd5;
+localparam [13:0] RUN_REPEAT = 14'd6;
+localparam [13:0] LOAD_ADDR = 14'd7;
+localparam [13:0] LOAD_DATA_LO = 14'd8;
+localparam [13:0] LOAD_DATA_HI = 14'd9;
+localparam [13:0] OFFLOAD_ADDR = 14'd10;
+localparam [13:0] OFFLOAD_COUNT = 14'd11;
+localparam [13:0] OFFLOAD_DATA = 14'd12;
+localparam [13:0] INGRESS_MAP0 = 14'd13;
+localparam [13:0] INGRESS_MAP1 = 14'd14;
+localparam [13:0] EGRESS_MAP0 = 14'd15;
+localparam [13:0] EGRESS_MAP1 = 14'd16;
+localparam [13:0] RUN_SLOTS = 14'd17;
+localparam [13:0] RUN_HOLDS = 14'd18;
+
+localparam [31:0] IDENTITY = 32'h50454131;
+localparam [1:0] OKAY = 2'd0;
+localparam [1:0] SLVERR = 2'd2;
+localparam [1:0] OP_RUN = 2'd1;
+localparam [1:0] OP_OFFLOAD = 2'd2;
+
+// register image of a map register, which keeps six bits a byte
+function [31:0] map_image;
+    input [23:0] fields;
+    begin
+        map_image = {2'd0, fields[23:18], 2'd0, fields[17:12], 2'd0, fields[11:6], 2'd0, fields[5:0]};
+    end
+endfunction
+
+// registers
+reg [3:0]  irq_status;
+reg [3:0]  irq_enable;
+reg [15:0] load_address;
+reg [31:0] load_data_low;
+reg [31:0] load_data_high;
+reg [23:0] ingress_map_low;
+reg [23:0] ingress_map_high;
+reg [23:0] egress_map_low;
+reg [23:0] egress_map_high;
+
+assign ingress_map = {ingress_map_high, ingress_map_low};
+assign egress_map = {egress_map_high, egress_map_low};
+assign load_word = {load_data_high, load_data_low};
+
+// status
+wire running;
+wire offloading;
+wire busy;
+wire ready;
+wire [31:0] status;
+
+assign running = run_strobe | core_running;
+assign offloading = offload_strobe | core_offloading;
+assign busy = running | offloading | load_strobe;
+assign ready = core_reset_n & core_ready;
+assign status = {28'd0, ready, offloading, running, busy};
+
+// ready outputs fall at once with the reset
+reg write_ready;
+reg read_ready;
+
+assign s_axil_awready = write_ready & reset_n;
+assign s_axil_wready = write_ready & reset_n;
+assign s_axil_arready = read_ready & reset_n;
+
+// write decode
+wire        write_accept;
+wire [13:0] write_word;
+wire        write_mapped;
+wire [31:0] byte_mask;
+wire [1:0]  command_op;
+wire        refused;
+wire        write_command;
+wire        write_load;
+wire        command_error;
+wire        command_good;
+wire        write_error;
+
+assign write_accept = s_axil_awvalid & s_axil_wvalid & s_axil_awready;
+assign write_word = s_axil_awaddr[15:2];
+assign write_mapped = write_word <= RUN_HOLDS;
+assign byte_mask = {{8{s_axil_wstrb[3]}}, {8{s_axil_wstrb[2]}}, {8{s_axil_wstrb[1]}}, {8{s_axil_wstrb[0]}}};
+assign command_op = s_axil_wdata[1:0];
+assign refused = busy | ~ready;
+assign write_command = write_accept & (write_word == COMMAND);
+assign write_load = write_accept & (write_word == LOAD_DATA_HI);
+assign command_good = (command_op == OP_RUN) | (command_op == OP_OFFLOAD);
+assign command_error = (write_command | write_load) & refused;
+assign write_error = ~write_mapped | ((write_word == COMMAND) & (refused | ~command_good)) | ((write_word == LOAD_DATA_HI) & refused);
+
+// new register values under the byte strobes
+wire [15:0] written_range;
+wire [15:0] written_repeat;
+wire [15:0] written_address;
+wire [23:0] map_mask;
+wire [23:0] map_data;
+
+assign written_range = (run_range & ~byte_mask[15:0]) | (s_axil_wdata[15:0] & byte_mask[15:0]);
+assign written_repeat = (run_repeat & ~byte_mask[15:0]) | (s_axil_wdata[15:0] & byte_mask[15:0]);
+assign written_address = (load_address & ~byte_mask[15:0]) | (s_axil_wdata[15:0] & byte_mask[15:0]);
+assign map_mask = {byte_mask[29:24], byte_mask[21:16], byte_mask[13:8], byte_mask[5:0]};
+assign map_data = {s_axil_wdata[29:24], s_axil_wdata[21:16], s_axil_wdata[13:8], s_axil_wdata[5:0]};
+
+// The write readies rise together for one cycle once address and data are
+// both waiting and no response is, so that neither channel is taken alone.
+always @(posedge clock) begin
+    if (!reset_n) begin
+        write_ready <= 1'b0;
+    end else begin
+        write_ready <= s_axil_awvalid & s_axil_wvalid & ~write_ready & ~s_axil_bvalid;
+    end
+end
+
+// write response
+always @(posedge clock) begin
+    if (!reset_n) begin
+        s_axil_bvalid <= 1'b0;
+        s_axil_bresp <= OKAY;
+    end else if (write_accept) begin
+        s_axil_bvalid <= 1'b1;
+        s_axil_bresp <= write_error ? SLVERR : OKAY;
+    end else if (s_axil_bready) begin
+        s_axil_bvalid <= 1'b0;
+    end
+end
+
+// read-write registers
+always @(posedge clock) begin
+    if (!reset_n) begin
+        irq_enable <= 4'd0;
+        run_range <= 16'd0;
+        run_repeat <= 16'd0;
+        load_data_low <= 32'd0;
+        offload_address <= 9'd0;
+        offload_pe <= 2'd0;
+        offload_cluster <= 3'd0;
+        offload_count <= 10'd0;
+        ingress_map_low <= 24'd0;
+        ingress_map_high <= 24'd0;
+        egress_map_low <= 24'd0;
+        egress_map_high <= 24'd0;
+    end else if (write_accept) begin
+        if (write_word == IRQ_ENABLE) begin
+            irq_enable <= (irq_enable & ~byte_mask[3:0]) | (s_axil_wdata[3:0] & byte_mask[3:0]);
+        end
+        if (write_word == RUN_RANGE) begin
+            run_range <= written_range;
+        end
+        if (write_word == RUN_REPEAT) begin
+            run_repeat <= written_repeat;
+        end
+        if (write_word == LOAD_DATA_LO) begin
+            load_data_low <= (load_data_low & ~byte_mask) | (s_axil_wdata & byte_mask);
+        end
+        if (write_word == OFFLOAD_ADDR) begin
+            offload_address <= (offload_address & ~byte_mask[8:0]) | (s_axil_wdata[8:0] & byte_mask[8:0]);
+            offload_pe <= (offload_pe & ~byte_mask[13:12]) | (s_axil_wdata[13:12] & byte_mask[13:12]);
+            offload_cluster <= (offload_cluster & ~byte_mask[18:16]) | (s_axil_wdata[18:16] & byte_mask[18:16]);
+        end
+        if (write_word == OFFLOAD_COUNT) begin
+            offload_count <= (offload_count & ~byte_mask[9:0]) | (s_axil_wdata[9:0] & byte_mask[9:0]);
+        end
+        if (write_word == INGRESS_MAP0) begin
+            ingress_map_low <= (ingress_map_low & ~map_mask) | (map_data & map_mask);
+        end
+        if (write_word == INGRESS_MAP1) begin
+            ingress_map_high <= (ingress_map_high & ~map_mask) | (map_data & map_mask);
+        end
+        if (write_word == EGRESS_MAP0) begin
+            egress_map_low <= (egress_map_low & ~map_mask) | (map_data & map_mask);
+        end
+        if (write_word == EGRESS_MAP1) begin
+            egress_map_high <= (egress_map_high & ~map_mask) | (map_data & map_mask);
+        end
+    end
+end
+
+// LOAD_ADDR moves on by one word with every load sent
+always @(posedge clock) begin
+    if (!reset_n) begin
+        load_address <= 16'd0;
+    end else if (write_load & ~refused) begin
+        load_address[7:0] <= load_address[7:0] + 8'd1;
+    end else if (write_accept & (write_word == LOAD_ADDR)) begin
+        load_address <= written_address;
+    end
+end
+
+// load word and its target, held for the core
+always @(posedge clock) begin
+    if (write_load) begin
+        load_data_high <= s_axil_wdata;
+        load_target <= load_address;
+    end
+end
+
+// strobes
+wire read_accept;
+wire [13:0] read_word;
+wire read_pop;
+
+always @(posedge clock) begin
+    if (!reset_n) begin
+        run_strobe <= 1'b0;
+        offload_strobe <= 1'b0;
+        load_strobe <= 1'b0;
+        pop_strobe <= 1'b0;
+    end else begin
+        run_strobe <= write_command & ~refused & (command_op == OP_RUN);
+        offload_strobe <= write_command & ~refused & (command_op == OP_OFFLOAD);
+        load_strobe <= write_load & ~refused;
+        pop_strobe <= read_pop;
+    end
+end
+
+// interrupt status: events and errors win over a clear in the same cycle
+wire [3:0] irq_set;
+wire [3:0] irq_clear;
+wire [3:0] irq_status_next;
+wire [3:0] irq_enable_next;
+
+assign irq_set = {ingress_last_event, command_error, offload_done_event, run_done_event};
+assign irq_clear = (write_accept & (write_word == IRQ_STATUS)) ? (s_axil_wdata[3:0] & byte_mask[3:0]) : 4'd0;
+assign irq_status_next = (irq_status & ~irq_clear) | irq_set;
+assign irq_enable_next = (write_accept & (write_word == IRQ_ENABLE)) ? ((irq_enable & ~byte_mask[3:0]) | (s_axil_wdata[3:0] & byte_mask[3:0])) : irq_enable;
+
+always @(posedge clock) begin
+    if (!reset_n) begin
+        irq_status <= 4'd0;
+        cfg_irq <= 1'b0;
+    end else begin
+        irq_status <= irq_status_next;
+        cfg_irq <= |(irq_status_next & irq_enable_next);
+    end
+end
+
+// read decode
+reg [31:0] read_value;
+
+assign read_accept = s_axil_arvalid & s_axil_arready;
+assign read_word = s_axil_araddr[15:2];
+assign read_pop = read_accept & (read_word == OFFLOAD_DATA) & offload_head_valid;
+
+always @(*) begin
+    case (read_word)
+        ID: read_value = IDENTITY;
+        STATUS: read_value = status;
+        IRQ_STATUS: read_value = {28'd0, irq_status};
+        IRQ_ENABLE: read_value = {28'd0, irq_enable};
+        RUN_RANGE: read_value = {16'd0, run_range};
+        RUN_REPEAT: read_value = {16'd0, run_repeat};
+        LOAD_ADDR: read_value = {16'd0, load_address};
+        LOAD_DATA_LO: read_value = load_data_low;
+        OFFLOAD_ADDR: read_value = {13'd0, offload_cluster, 2'd0, offload_pe, 3'd0, offload_address};
+        OFFLOAD_COUNT: read_value = {22'd0, offload_count};
+        OFFLOAD_DATA: read_value = offload_head_valid ? {1'b1, 15'd0, offload_head} : 32'd0;
+        INGRESS_MAP0: read_value = map_image(ingress_map_low);
+        INGRESS_MAP1: read_value = map_image(ingress_map_high);
+        EGRESS_MAP0: read_value = map_image(egress_map_low);
+        EGRESS_MAP1: read_value = map_image(egress_map_high);
+        RUN_SLOTS: read_value = run_slots;
+        RUN_HOLDS: read_value = run_holds;
+        default: read_value = 32'd0;
+    endcase
+end
+
+// read response
+always @(posedge clock) begin
+    if (!reset_n) begin
+        s_axil_rvalid <= 1'b0;
+        s_axil_rresp <= OKAY;
+        read_ready <= 1'b1;
+    end else if (read_accept) begin
+        s_axil_rvalid <= 1'b1;
+        s_axil_rresp <= (read_word <= RUN_HOLDS) ? OKAY : SLVERR;
+        read_ready <= 1'b0;
+    end else if (s_axil_rready) begin
+        s_axil_rvalid <= 1'b0;
+        read_ready <= 1'b1;
+    end
+end
+
+always @(posedge clock) begin
+    if (read_accept) begin
+        s_axil_rdata <= read_value;
+    end
+end
+
+endmodule
