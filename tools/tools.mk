@@ -1,0 +1,33 @@
+# Tool commands and the command lines of the flow's recipes
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Synthesis reads its settings from the environment (SYNTH_*)
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
+
+# Layout: one script a stage, run to its end
+LAYOUT_RUN = $(LAYPNR) -no_splash -exit
+
+# Settings of the layout tool's own, sourced by flow/common/setup.tcl after the constraints
+LAYOUT_HOOK := tools/layout_hook.tcl
+export LAYOUT_HOOK
+
+# Equivalence of a netlist against the RTL. The checker wants a real
+# folder, not one reached through the build link, with its inputs in in/.
+PROOF_JOB := tools/eqcheck.job.in
+REFERENCE_RUN = $(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS)) \
+  $(addprefix --blackbox ,$(SYNTH_BLACKBOXES)) $(addprefix -G,$(SYNTH_PARAMETERS)) -I rtl
+PROOF_FILL = sed -e "s|@TOP@|$(SYNTH_TOP)|g" \
+  -e "s|@LIBRARIES@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),'$(lib)'))|" \
+  -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(CLOCKS),'$(clock)'))|" \
+  -e "s|@CONSTANTS@|$(subst :,: ,$(subst $(space),$(comma) ,$(foreach name,$(TEST_INPUTS),$(name):0)))|" \
+  -e "s|@THREADS@|$(THREADS)|"
+PROOF_RUN = $(EQCHECK) --config job.yaml
+
+# Files whose change redoes a stage
+SYNTH_TOOL_FILES := $(SYNTH_SCRIPT)
+LAYOUT_TOOL_FILES := $(LAYOUT_HOOK)
