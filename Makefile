@@ -1,0 +1,171 @@
+# Microburst-PEA implementation flow (flow/README.rst)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BLOCK ?= pea_cluster
+.DEFAULT_GOAL := place
+THREADS ?= 8
+export THREADS BLOCK
+
+include tools/tools.mk
+
+# Folders
+FLOW_DIR := flow
+BUILD_DIR := build/$(BLOCK)$(if $(NUM_PE),_pe$(NUM_PE))
+LOG_DIR := $(BUILD_DIR)/logs
+REPORT_DIR := $(BUILD_DIR)/reports
+export FLOW_DIR BUILD_DIR REPORT_DIR
+
+STAMP := python3 $(FLOW_DIR)/stamp.py
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+export PLATFORM_DIR
+
+# Threshold flavours (R, L, SL) and the cell libraries of a corner (SS, FF)
+VT ?= R L SL
+cell_libs = $(foreach vt,$(VT),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+
+export SLOW_CELL_LIBS := $(call cell_libs,SS)
+export FAST_CELL_LIBS := $(call cell_libs,FF)
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# DFFHQx4 has no scan twin, and the small xp cells crowd the pins of M1 and M2
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# Blocks
+MACROS_pea_cluster := fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
+BLACKBOXES_pea_top := pea_cluster
+KEEP_MODULES_pea_cluster := pea_pe
+
+export MACRO_LIBS := $(foreach macro,$(MACROS_$(BLOCK)),$(LIB_DIR)/$(macro).lib)
+export MACRO_LEFS := $(foreach macro,$(MACROS_$(BLOCK)),$(LEF_DIR)/$(macro).lef)
+
+RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
+
+# Constraints by mode
+SDC_FUNC := constraints/$(BLOCK).func.sdc
+SDC_SHIFT := constraints/$(BLOCK).shift.sdc
+SDC_FILES := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/$(BLOCK).*.sdc))
+SDC_HELPER_DIR ?= /opt/signoff
+export SDC_FUNC SDC_SHIFT SDC_HELPER_DIR
+
+# Corners read by the layout stages
+CORNERS ?= slow
+export CORNERS
+
+LIBRARY_FILES := $(SLOW_CELL_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+FORCE:
+
+$(BUILD_DIR) $(LOG_DIR) $(REPORT_DIR):
+	mkdir -p $@
+
+# Synthesis
+export SYNTH_TOP := $(BLOCK)
+export SYNTH_FILES := $(RTL_FILES)
+export SYNTH_INCLUDES := rtl
+export SYNTH_PARAMETERS := $(if $(NUM_PE),NUM_PE=$(NUM_PE))
+export SYNTH_BLACKBOXES := $(BLACKBOXES_$(BLOCK))
+export SYNTH_KEEP_MODULES := $(KEEP_MODULES_$(BLOCK))
+export SYNTH_SDC := $(SDC_FUNC)
+export SYNTH_CELL_LIBS := $(SLOW_CELL_LIBS)
+export SYNTH_MACRO_LIBS := $(MACRO_LIBS)
+export SYNTH_NETLIST := $(BUILD_DIR)/synth.v
+export SYNTH_REPORTS := $(REPORT_DIR)/synth
+export SYNTH_EFFORT ?= medium
+
+SYNTH_SETTINGS := VT="$(VT)" DONT_USE="$(DONT_USE)" PARAMETERS="$(SYNTH_PARAMETERS)" \
+  BLACKBOXES="$(SYNTH_BLACKBOXES)" KEEP="$(SYNTH_KEEP_MODULES)" EFFORT=$(SYNTH_EFFORT)
+
+# A stage's stamp is rewritten only when the content of its inputs or
+# settings changes, so a touched file or an identical database from the
+# stage before does not redo it.
+$(BUILD_DIR)/synth.stamp: FORCE | $(BUILD_DIR)
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILES) $(LIBRARY_FILES) $(SYNTH_TOOL_FILES) -- $(SYNTH_SETTINGS)
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp | $(LOG_DIR)
+	$(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/synth.log > /dev/null
+	python3 $(FLOW_DIR)/count_cells.py $@ $(SYNTH_TOP) | tee $(REPORT_DIR)/synth/counts.txt
+
+synth: $(BUILD_DIR)/synth.v
+
+# Layout stages: each saves NAME.odb and NAME.def
+COMMON_FILES := $(FLOW_DIR)/common/setup.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/settings.tcl)
+LAYOUT_SETTINGS := VT="$(VT)" DONT_USE="$(DONT_USE)" CORNERS="$(CORNERS)"
+stage_script = $(firstword $(wildcard $(FLOW_DIR)/$(BLOCK)/$(1).tcl) $(FLOW_DIR)/common/$(1).tcl)
+
+# stage, database it starts from, further inputs
+define layout_stage
+$(BUILD_DIR)/$(1).stamp: $(2) FORCE | $(BUILD_DIR)
+	@$(STAMP) $$@ $(2) $(call stage_script,$(1)) $(COMMON_FILES) $(LIBRARY_FILES) $(LAYOUT_TOOL_FILES) $(3) -- $(LAYOUT_SETTINGS)
+
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp | $(LOG_DIR) $(REPORT_DIR)
+	STAGE=$(1) $(LAYOUT_RUN) $(call stage_script,$(1)) 2>&1 | tee $(LOG_DIR)/$(1).log > /dev/null
+
+$(BUILD_DIR)/$(1).def $(BUILD_DIR)/$(1).v: $(BUILD_DIR)/$(1).odb ;
+
+$(1): $(BUILD_DIR)/$(1).odb
+endef
+
+$(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v,$(SDC_FILES)))
+$(eval $(call layout_stage,pdn,$(BUILD_DIR)/floorplan.odb))
+$(eval $(call layout_stage,scan,$(BUILD_DIR)/pdn.odb))
+$(eval $(call layout_stage,place,$(BUILD_DIR)/scan.odb,$(SDC_FILES)))
+
+# Floorplan and scan rules on the placed block
+CHECK_DEF ?= $(BUILD_DIR)/place.def
+CHECK_STAGE ?= place
+export CHECK_DEF CHECK_STAGE
+
+check: $(BUILD_DIR)/place.odb
+	openroad -no_splash -exit $(FLOW_DIR)/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check.log | grep -E '^(pass|FAIL|check_floorplan)'
+
+picture: runs/$(BLOCK)_place.png
+
+runs/$(BLOCK)_place.png: $(BUILD_DIR)/place.odb
+	PICTURE=$@ PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE_WIDTH=640 PICTURE_HEIGHT=680 klayout -zz -r $(FLOW_DIR)/common/picture.py > $(LOG_DIR)/picture.log 2>&1
+
+# Equivalence of a stage's netlist (synth, or a layout stage) against the RTL
+PROOF_STAGE ?= synth
+PROOF_DIR = $(realpath $(BUILD_DIR))/equivalence_$(PROOF_STAGE)
+CLOCKS_pea_cluster := core_clk
+CLOCKS_pea_top := core_clk cfg_clk
+CLOCKS := $(CLOCKS_$(BLOCK))
+TEST_INPUTS := scan_en scan_mode
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+equivalence: $(BUILD_DIR)/$(PROOF_STAGE).v
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)/in
+	cp $< $(PROOF_DIR)/in/netlist.v
+	cp -r $(SYNTH_REPORTS)/stages $(PROOF_DIR)/in/stages
+	$(REFERENCE_RUN) -o $(PROOF_DIR)/in/reference.v $(RTL_FILES) > $(PROOF_DIR)/reference.log 2>&1
+	$(PROOF_FILL) $(PROOF_JOB) > $(PROOF_DIR)/job.yaml
+	cd $(PROOF_DIR) && $(PROOF_RUN) > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+
+# Aliases by level
+CLUSTER_STAGES := synth floorplan pdn scan place check picture equivalence
+$(addprefix cluster-,$(CLUSTER_STAGES)):
+	$(MAKE) $(@:cluster-%=%) BLOCK=pea_cluster
+
+top-synth:
+	$(MAKE) synth BLOCK=pea_top
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+.PHONY: FORCE synth floorplan pdn scan place check picture equivalence clean top-synth $(addprefix cluster-,$(CLUSTER_STAGES))

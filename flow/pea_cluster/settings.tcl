@@ -1,0 +1,58 @@
+# Cluster layout settings, by stage
+
+# Floorplan: die and core are one, with no ring
+set die_width 95.742
+set die_height 102.6
+set site asap7sc7p5t
+set centre_width 16.0
+set macro_halo 1.0
+
+# Stacked memories stand apart so that horizontal wires can cross a memory
+# column at mid height; at 1.2 um that crossing ran out of tracks.
+set stack_gap 2.16
+
+# Hold buffers go in front of the memory pins, about five an input, so a
+# strip along each pin edge is kept at half density.
+set pin_room_width 3.0
+set pin_room_density 50
+
+# Pins: side edges on M4, the south edge on M5
+set side_pin_layer M4
+set south_pin_layer M5
+set side_pin_pitch 0.288
+set side_pin_base 3.0
+set south_pin_pitch 0.576
+set south_pin_margin 4.0
+
+# Rows and taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid: M1 rails, M3 and M5 straps, the M5 straps are the pins
+set rail_width 0.018
+set m3_strap_width 0.090
+set m3_strap_pitch 5.4
+set m3_strap_offset 2.7
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 1.2
+
+# Placement. At 0.55 the foot of the centre column overflowed.
+set place_density 0.47
+
+# Room for the B0 change: about 150 cells at half density
+set b0_room_width 5.4
+set b0_room_height 5.4
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M5
+
+# Targets held by flow/check_floorplan.tcl. The growth from placement to
+# the routed block (tree, hold buffers, repair) is an estimate until the
+# first routed run measures it.
+set utilization_target 53.0
+set utilization_tolerance 3.0
+set utilization_growth 1.25
+set scan_exceptions {}

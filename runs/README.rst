@@ -1,0 +1,122 @@
+Runs
+====
+
+.. image:: pea_cluster_place.png
+   :width: 320
+
+The placed cluster: memories in blue, standard cells in orange, taps in grey,
+and the four B0 rooms in red outline.
+
+Every run that decided something is listed here, failed ones too, with a
+record beside this file. Slacks are setup slacks at the slow corner (SS,
+0.63 V, 100 C) with the constraints in ``constraints/``. Before the clock
+tree the clocks are ideal, hold is not judged, and placement slacks rest on
+wires estimated from the placement, timed as sign-off will time them.
+Synthesis slacks are the synthesis tool's own estimate of the layout. Areas are standard cells with taps,
+without the memories (4,283.7 um2 at four PEs). Cell counts leave out the
+memories and, for placements, the taps, which are given apart. The memory
+views are typical only, so every slack that involves a memory is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow (global route)
+     - DRC
+     - Area (um2)
+     - Cells
+   * - `Synthesis, NUM_PE = 4 <synthesis_first.rst>`_
+     - synth
+     - +3
+     - 0
+     - not judged
+     -
+     -
+     - 1,897
+     - 14,006
+   * - `Synthesis, NUM_PE = 3 <synthesis_first.rst>`_
+     - synth
+     - +4
+     - 0
+     - not judged
+     -
+     -
+     - 1,444
+     - 10,381
+   * - `Synthesis of the top <synthesis_first.rst>`_
+     - synth
+     - -39
+     - not reported
+     - not judged
+     -
+     -
+     - 5,875
+     - 37,123
+   * - `Cluster first cut, 127.98 x 97.2 um <cluster_first_cut.rst>`_
+     - place
+     - +72.3
+     - 0
+     - not judged
+     - 0 (2.7% of the die over 100%)
+     - not routed
+     - 2,355
+     - 15,334 and 2,429 taps
+   * - `Cluster at 100.98 x 97.2 um <cluster_outline.rst>`_
+     - place
+     - +47.1
+     - 0
+     - not judged
+     - 37 gcell edges (9.0% over 100%)
+     - not routed
+     - 2,345
+     - 15,347 and 2,084 taps
+   * - `Same, routability-driven at density 0.47 <cluster_outline.rst>`_
+     - place
+     - +56.3
+     - 0
+     - not judged
+     - 0 (7.9% over 100%)
+     - not routed
+     - 2,350
+     - 15,380 and 2,084 taps
+   * - `Cluster at 96.66 x 101.52 um <cluster_outline.rst>`_
+     - place
+     - +73.6
+     - 0
+     - not judged
+     - 0 (5.4% over 100%)
+     - not routed
+     - 2,347
+     - 15,309 and 2,119 taps
+   * - `Cluster at 95.742 x 102.6 um, 2.16 um stack gap <cluster_outline.rst>`_
+     - place
+     - +101.6
+     - 0
+     - not judged
+     - 0 (3.3% over 100%)
+     - not routed
+     - 2,342
+     - 15,332 and 2,140 taps
+   * - `Trial cluster, NUM_PE = 3, same outline <synthesis_first.rst>`_
+     - place
+     - +28.7
+     - 0
+     - not judged
+     - 0 (2.7% over 100%)
+     - not routed
+     - 1,801
+     - 11,345 and 1,978 taps
+   * - `Floorplan check on a moved pin <check_floorplan_pin_moved.rst>`_
+     - check
+     -
+     -
+     -
+     -
+     -
+     -
+     - failed as it should
