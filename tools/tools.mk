@@ -31,3 +31,12 @@ PROOF_RUN = $(EQCHECK) --config job.yaml
 # Files whose change redoes a stage
 SYNTH_TOOL_FILES := $(SYNTH_SCRIPT)
 LAYOUT_TOOL_FILES := $(LAYOUT_HOOK)
+
+# The team's tools must be installed; continuous integration checks first
+TEAM_TOOLS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
+
+tools-check:
+	@for tool in $(TEAM_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools present: $(TEAM_TOOLS)"
+
+.PHONY: tools-check
