@@ -106,13 +106,13 @@ COMMON_FILES := $(FLOW_DIR)/common/setup.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/set
 LAYOUT_SETTINGS := VT="$(VT)" DONT_USE="$(DONT_USE)" CORNERS="$(CORNERS)"
 stage_script = $(firstword $(wildcard $(FLOW_DIR)/$(BLOCK)/$(1).tcl) $(FLOW_DIR)/common/$(1).tcl)
 
-# stage, database it starts from, further inputs
+# stage, database it starts from, further inputs, corners if not CORNERS
 define layout_stage
 $(BUILD_DIR)/$(1).stamp: $(2) FORCE | $(BUILD_DIR)
-	@$(STAMP) $$@ $(2) $(call stage_script,$(1)) $(COMMON_FILES) $(LIBRARY_FILES) $(LAYOUT_TOOL_FILES) $(3) -- $(LAYOUT_SETTINGS)
+	@$(STAMP) $$@ $(2) $(call stage_script,$(1)) $(COMMON_FILES) $(LIBRARY_FILES) $(if $(4),$(FAST_CELL_LIBS)) $(LAYOUT_TOOL_FILES) $(3) -- $(LAYOUT_SETTINGS) $(if $(4),STAGE_CORNERS="$(4)")
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp | $(LOG_DIR) $(REPORT_DIR)
-	STAGE=$(1) $(LAYOUT_RUN) $(call stage_script,$(1)) 2>&1 | tee $(LOG_DIR)/$(1).log > /dev/null
+	STAGE=$(1) $(if $(4),CORNERS="$(4)") $(LAYOUT_RUN) $(call stage_script,$(1)) 2>&1 | tee $(LOG_DIR)/$(1).log > /dev/null
 
 $(BUILD_DIR)/$(1).def $(BUILD_DIR)/$(1).v: $(BUILD_DIR)/$(1).odb ;
 
@@ -123,6 +123,31 @@ $(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v,$(SDC_FILES)))
 $(eval $(call layout_stage,pdn,$(BUILD_DIR)/floorplan.odb))
 $(eval $(call layout_stage,scan,$(BUILD_DIR)/pdn.odb))
 $(eval $(call layout_stage,place,$(BUILD_DIR)/scan.odb,$(SDC_FILES)))
+$(eval $(call layout_stage,stitch,$(BUILD_DIR)/place.odb,$(SDC_FILES)))
+
+# From the clock tree on, every stage times both corners
+$(eval $(call layout_stage,cts,$(BUILD_DIR)/stitch.odb,$(SDC_FILES),slow fast))
+$(eval $(call layout_stage,global_route,$(BUILD_DIR)/cts.odb,$(SDC_FILES),slow fast))
+
+# Abstract for the level above: the LEF and a Liberty view for each corner,
+# each view in a session of its own, from the stage that ABSTRACT_SOURCE names
+ABSTRACT_SOURCE ?= place
+VIEW_CORNERS := slow fast
+export SDC_VIEW := constraints/$(BLOCK).view.sdc
+ABSTRACT_FILES := $(BUILD_DIR)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(BLOCK)_$(corner).lib)
+
+$(BUILD_DIR)/abstract.stamp: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb FORCE
+	@$(STAMP) $@ $< $(FLOW_DIR)/common/abstract.tcl $(COMMON_FILES) $(LIBRARY_FILES) $(FAST_CELL_LIBS) $(LAYOUT_TOOL_FILES) $(SDC_FILES) -- ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
+
+$(BUILD_DIR)/$(BLOCK).lef: $(BUILD_DIR)/abstract.stamp
+	STAGE=abstract VIEW=lef VIEW_FILE=$@ ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	  $(LAYOUT_RUN) $(FLOW_DIR)/common/abstract.tcl 2>&1 | tee $(LOG_DIR)/abstract_lef.log > /dev/null
+
+$(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/abstract.stamp
+	STAGE=abstract VIEW=$* VIEW_FILE=$@ CORNERS=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	  $(LAYOUT_RUN) $(FLOW_DIR)/common/abstract.tcl 2>&1 | tee $(LOG_DIR)/abstract_$*.log > /dev/null
+
+abstract: $(ABSTRACT_FILES)
 
 # Floorplan and scan rules on the placed block
 CHECK_DEF ?= $(BUILD_DIR)/place.def
@@ -131,6 +156,14 @@ export CHECK_DEF CHECK_STAGE
 
 check: $(BUILD_DIR)/place.odb
 	openroad -no_splash -exit $(FLOW_DIR)/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check.log | grep -E '^(pass|FAIL|check_floorplan)'
+
+# Scan chains on a stitched block
+CHAINS_STAGE ?= stitch
+CHAINS_DEF ?= $(BUILD_DIR)/$(CHAINS_STAGE).def
+export CHAINS_DEF
+
+check-chains: $(BUILD_DIR)/$(CHAINS_STAGE).odb
+	openroad -no_splash -exit $(FLOW_DIR)/check_chains.tcl 2>&1 | tee $(LOG_DIR)/check_chains.log | grep -E '^(pass|FAIL|check_chains)'
 
 picture: runs/$(BLOCK)_place.png
 
@@ -168,4 +201,7 @@ top-synth:
 clean:
 	rm -rf $(BUILD_DIR)
 
-.PHONY: FORCE synth floorplan pdn scan place check picture equivalence clean top-synth $(addprefix cluster-,$(CLUSTER_STAGES))
+.PHONY: FORCE synth floorplan pdn scan place stitch cts global_route abstract check check-chains picture equivalence clean top-synth $(addprefix cluster-,$(CLUSTER_STAGES))
+
+# Continuous integration
+include ci.mk
