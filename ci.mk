@@ -32,8 +32,19 @@ ci-flow:
 GATE_MODE ?= func
 GATE_LOG = $(LOG_DIR)/gate_$(GATE_MODE).log
 
-gate: $(BUILD_DIR)/place.odb | $(LOG_DIR)
-	GATE_DEF=$(BUILD_DIR)/place.def GATE_SDC=constraints/$(BLOCK).$(GATE_MODE).sdc \
+# The clock gates' Liberty, with the arc conditions that stop the clock in
+# scan shift taken out (flow/icg_liberty.py)
+GATE_LIB_DIR := build/kit
+GATE_SEQ_LIBS := $(filter %SEQ_RVT_SS_nldm_220123.lib %SEQ_LVT_SS_nldm_220123.lib %SEQ_SLVT_SS_nldm_220123.lib,$(SLOW_CELL_LIBS))
+GATE_FIXED_LIBS := $(addprefix $(GATE_LIB_DIR)/,$(notdir $(GATE_SEQ_LIBS)))
+GATE_CELL_LIBS := $(filter-out $(GATE_SEQ_LIBS),$(SLOW_CELL_LIBS)) $(GATE_FIXED_LIBS)
+
+$(GATE_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib $(FLOW_DIR)/icg_liberty.py
+	mkdir -p $(GATE_LIB_DIR)
+	python3 $(FLOW_DIR)/icg_liberty.py $< $@
+
+gate: $(BUILD_DIR)/place.odb $(GATE_FIXED_LIBS) | $(LOG_DIR)
+	GATE_DEF=$(BUILD_DIR)/place.def GATE_SDC=constraints/$(BLOCK).$(GATE_MODE).sdc SLOW_CELL_LIBS="$(GATE_CELL_LIBS)" \
 	  openroad -no_splash -exit $(FLOW_DIR)/check_place.tcl > $(GATE_LOG) 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL|  |check_place)' $(GATE_LOG); \
 	  awk '/^check_place: reading/ { reading = 1 } reading && /\[(WARNING|ERROR) STA-/ { print "FAIL constraint: " $$0; bad = 1 } END { exit bad }' $(GATE_LOG) && exit $$status

@@ -16,14 +16,18 @@ The functional mode passed::
     pass every supply pin is on a supply net
     check_place: clean
 
-The shift mode failed, because its constraints leave the functional outputs
-without a delay::
+The shift mode first failed with every register behind the cluster's
+clock gate unclocked::
 
     FAIL check_setup reports 5648 lines
       Warning: There are 5647 unconstrained endpoints.
 
-That is a real fault of the shift constraints, not of the gate, and it is
-listed as open until the constraints cover every endpoint in shift mode.
+The cause is the kit's Liberty, not the constraints: the ICG cells put a
+``when`` condition on the clock arc, and the timer then passes no rising
+edge through a gate whose test enable is held at 1. The gate now reads a
+copy of the sequential libraries, made at run time by
+``flow/icg_liberty.py``, with those conditions dropped, and shift mode
+passes like the functional mode.
 
 Constraints that match nothing
 ------------------------------
