@@ -52,6 +52,9 @@ KEEP_MODULES_pea_cluster := pea_pe
 export MACRO_LIBS := $(foreach macro,$(MACROS_$(BLOCK)),$(LIB_DIR)/$(macro).lib)
 export MACRO_LEFS := $(foreach macro,$(MACROS_$(BLOCK)),$(LEF_DIR)/$(macro).lef)
 
+# Settings of a level that differ from the cluster's
+-include $(FLOW_DIR)/$(BLOCK)/$(BLOCK).mk
+
 RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
 
 # Constraints by mode
@@ -128,10 +131,25 @@ $(eval $(call layout_stage,stitch,$(BUILD_DIR)/place.odb,$(SDC_FILES)))
 # From the clock tree on, every stage times both corners
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/stitch.odb,$(SDC_FILES),slow fast))
 $(eval $(call layout_stage,global_route,$(BUILD_DIR)/cts.odb,$(SDC_FILES),slow fast))
+$(eval $(call layout_stage,route,$(BUILD_DIR)/global_route.odb,$(SDC_FILES),slow fast))
+$(eval $(call layout_stage,final,$(BUILD_DIR)/route.odb,$(SDC_FILES),slow fast))
 
-# Abstract for the level above: the LEF and a Liberty view for each corner,
-# each view in a session of its own, from the stage that ABSTRACT_SOURCE names
-ABSTRACT_SOURCE ?= place
+# GDS: the final DEF with the kit's cell layouts. The memories have LEF
+# views alone and stay empty cells.
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY := fake.*
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(FLOW_DIR)/common/merge_gds.py
+	MERGE_DEF=$(BUILD_DIR)/final.def MERGE_GDS=$@ klayout -zz -r $(FLOW_DIR)/common/merge_gds.py 2>&1 | tee $(LOG_DIR)/gds.log | grep -E 'merge_gds: (ERROR|wrote)'
+
+gds: $(BUILD_DIR)/final.gds
+
+# Views for the level above: the LEF abstract, the netlist and the SDC, and
+# for each corner a Liberty view and, once routed, the extracted SPEF. Each
+# corner is written in a session of its own, from the stage that
+# ABSTRACT_SOURCE names.
+ABSTRACT_SOURCE ?= final
 VIEW_CORNERS := slow fast
 export SDC_VIEW := constraints/$(BLOCK).view.sdc
 ABSTRACT_FILES := $(BUILD_DIR)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(BLOCK)_$(corner).lib)
@@ -140,14 +158,17 @@ $(BUILD_DIR)/abstract.stamp: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb FORCE
 	@$(STAMP) $@ $< $(FLOW_DIR)/common/abstract.tcl $(COMMON_FILES) $(LIBRARY_FILES) $(FAST_CELL_LIBS) $(LAYOUT_TOOL_FILES) $(SDC_FILES) -- ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
 
 $(BUILD_DIR)/$(BLOCK).lef: $(BUILD_DIR)/abstract.stamp
-	STAGE=abstract VIEW=lef VIEW_FILE=$@ ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	STAGE=abstract VIEW=lef ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 	  $(LAYOUT_RUN) $(FLOW_DIR)/common/abstract.tcl 2>&1 | tee $(LOG_DIR)/abstract_lef.log > /dev/null
 
 $(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/abstract.stamp
-	STAGE=abstract VIEW=$* VIEW_FILE=$@ CORNERS=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	STAGE=abstract VIEW=$* CORNERS=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 	  $(LAYOUT_RUN) $(FLOW_DIR)/common/abstract.tcl 2>&1 | tee $(LOG_DIR)/abstract_$*.log > /dev/null
 
 abstract: $(ABSTRACT_FILES)
+
+views:
+	$(MAKE) abstract ABSTRACT_SOURCE=final
 
 # Floorplan and scan rules on the placed block
 CHECK_DEF ?= $(BUILD_DIR)/place.def
@@ -170,13 +191,22 @@ picture: runs/$(BLOCK)_place.png
 runs/$(BLOCK)_place.png: $(BUILD_DIR)/place.odb
 	PICTURE=$@ PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE_WIDTH=640 PICTURE_HEIGHT=680 klayout -zz -r $(FLOW_DIR)/common/picture.py > $(LOG_DIR)/picture.log 2>&1
 
-# Equivalence of a stage's netlist (synth, or a layout stage) against the RTL
+picture-final: runs/$(BLOCK)_final.png
+
+runs/$(BLOCK)_final.png: $(BUILD_DIR)/final.gds
+	PICTURE=$@ PICTURE_GDS=$< PICTURE_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp PICTURE_WIDTH=640 PICTURE_HEIGHT=680 \
+	  klayout -zz -r $(FLOW_DIR)/common/picture_layout.py > $(LOG_DIR)/picture_final.log 2>&1
+
+# Equivalence of a stage's netlist (synth, or a layout stage) against the RTL,
+# with the test inputs held at 0. The scan outputs leave both sides: in the
+# RTL they are tied low, in a stitched netlist they end the chains.
 PROOF_STAGE ?= synth
 PROOF_DIR = $(realpath $(BUILD_DIR))/equivalence_$(PROOF_STAGE)
 CLOCKS_pea_cluster := core_clk
 CLOCKS_pea_top := core_clk cfg_clk
 CLOCKS := $(CLOCKS_$(BLOCK))
 TEST_INPUTS := scan_en scan_mode
+TEST_OUTPUTS := scan_out
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -184,7 +214,7 @@ comma := ,
 equivalence: $(BUILD_DIR)/$(PROOF_STAGE).v
 	rm -rf $(PROOF_DIR)
 	mkdir -p $(PROOF_DIR)/in
-	cp $< $(PROOF_DIR)/in/netlist.v
+	python3 $(FLOW_DIR)/drop_ports.py $(TEST_OUTPUTS) < $< > $(PROOF_DIR)/in/netlist.v
 	cp -r $(SYNTH_REPORTS)/stages $(PROOF_DIR)/in/stages
 	$(REFERENCE_RUN) -o $(PROOF_DIR)/in/reference.v $(RTL_FILES) > $(PROOF_DIR)/reference.log 2>&1
 	$(PROOF_FILL) $(PROOF_JOB) > $(PROOF_DIR)/job.yaml
@@ -195,13 +225,14 @@ CLUSTER_STAGES := synth floorplan pdn scan place check picture equivalence
 $(addprefix cluster-,$(CLUSTER_STAGES)):
 	$(MAKE) $(@:cluster-%=%) BLOCK=pea_cluster
 
-top-synth:
-	$(MAKE) synth BLOCK=pea_top
+TOP_STAGES := synth floorplan pdn scan place check picture equivalence
+$(addprefix top-,$(TOP_STAGES)):
+	$(MAKE) $(@:top-%=%) BLOCK=pea_top
 
 clean:
 	rm -rf $(BUILD_DIR)
 
-.PHONY: FORCE synth floorplan pdn scan place stitch cts global_route abstract check check-chains picture equivalence clean top-synth $(addprefix cluster-,$(CLUSTER_STAGES))
+.PHONY: FORCE synth floorplan pdn scan place stitch cts global_route route final gds abstract views check check-chains picture picture-final equivalence clean $(addprefix cluster-,$(CLUSTER_STAGES)) $(addprefix top-,$(TOP_STAGES))
 
 # Continuous integration
 include ci.mk

@@ -39,9 +39,12 @@ clock to output of ``fakeram_256x64`` into 240 ps and its 50 ps setup into
 Port budgets count from the mean clock arrival at the registers
 (``at_mean_arrival``), so they stay right once the clock tree is built.
 Every input is driven by ``BUFx4_ASAP7_75t_R``, the clocks too, and every
-output drives 10 fF. The timing views of a level are written from
-``LEVEL.view.sdc``, which drops the driving cells because they would
-otherwise be counted into every arc of the view.
+output drives 10 fF. The cluster's timing views are written from
+``pea_cluster.view.sdc``, which drops the driving cells because they would
+otherwise be counted into every arc of the view (the top has a
+``pea_top.view.sdc`` of the same kind). The views keep the derates, and the
+top derates the cluster's arcs again, so the variation inside a cluster is
+counted twice at the top, on the safe side.
 
 Top scan ports
 --------------
@@ -62,33 +65,36 @@ from such a pin is bounded by ``set_max_delay -ignore_clock_latency`` to
 one period of its own clock, and its hold (removal) check is dropped,
 because the second synchronizer stage takes the release.
 
-The synchronizer output also gates the ready and valid outputs, which fall
+The synchronizer outputs also gate the ready and valid outputs, which fall
 as soon as the reset is asserted, with no clock. The timer only follows a
-path through the synchronizer's asynchronous clear when the top's SDC sets
-``sta_preset_clear_arcs_enabled``, and then it bounds those paths to one
-period from the reset pin to the register outside. The output budget counts
-inside that bound.
+path through a synchronizer's asynchronous clear when the top's SDC sets
+``sta_preset_clear_arcs_enabled``, and the SDC then bounds those paths to
+one period of the domain's clock from the reset pin to the output pin. A
+path delay counts the output budget inside its bound, so the bound is the
+period plus the budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Gated outputs
-     - Bound (ps)
-     - Left inside the top (ps)
+     - Pin to pin (ps)
+     - ``set_max_delay`` (ps)
    * - ``core_rst_n``
      - ``s_axis_tready``, ``m_axis_tvalid``
      - 1111
-     - 611
+     - 1611
    * - ``cfg_rst_n``
      - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
      - 2222
-     - 1122
+     - 3322
 
-For example, a ``core_rst_n`` assertion that reaches the pin right at the
-mean clock arrival has reached ``m_axis_tvalid`` 611 ps later at the
-latest, so the downstream register sees ``tvalid`` low at the next edge and
-no beat moves in that cycle.
+The bound is a period rather than what is left of one after the output
+budget, because ``m_axis_tvalid`` is gated by its own synchronizer at the
+east end, a whole spine's length (about 830 um) from the reset pin on the
+west edge. The first placements of the top needed 750 to 800 ps from pin to
+pin for that path, against the 611 ps that the tighter bound would have
+left.
 
 Cluster port budgets
 --------------------
@@ -160,7 +166,8 @@ the slow corner: the cluster's own tree of about 300 ps and a trunk branch.
 A 5% derate either way moves the two arrivals apart by up to 50 ps, so a
 link word may change up to 50 ps before the receiver's mean clock arrival.
 The receiving cluster keeps that margin with delay cells next to its input
-registers, because the 8 um channel has no room for them. Outputs have a
+registers, so that the top needs none in the 8 um channel, which it keeps
+for the link wires. Outputs have a
 minimum budget of 0, which a register output meets by its clock to output.
 On the south edge the top keeps the hold margin itself, since the spine has
 room for delay cells.

@@ -1,4 +1,4 @@
-# Top floorplan: cluster row, spine rows, taps and edge pins
+# Top floorplan: cluster row, rows and blockages, taps and edge pins
 
 source $::env(FLOW_DIR)/common/setup.tcl
 load_design $::env(BUILD_DIR)/synth.v
@@ -57,15 +57,21 @@ foreach name $clusters {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# Standard cells stand in the spine alone. The rows beside and between the
-# clusters would hold no taps, and the channels are kept for the links.
-set spine_top [expr {round($spine_height * $dbu)}]
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] > $spine_top} {
-    odb::dbRow_destroy $row
+# The rows beside and between the clusters keep the core over the whole
+# die. Soft blockages keep global placement in the spine, and leave the
+# channels to the link wires and to repair.
+set cluster_boxes [lmap name $clusters {
+  set box [[$block findInst $name] getBBox]
+  list [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]
+}]
+set gap_left 0.0
+foreach span [concat $cluster_boxes [list [list $die_width $die_width]]] {
+  lassign $span left right
+  if {$left - $gap_left > 0.0} {
+    create_blockage -region [list $gap_left $cluster_y $left $die_height] -soft
   }
+  set gap_left $right
 }
-puts "floorplan: [llength [$block getRows]] rows in the spine"
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 

@@ -1,4 +1,4 @@
-# Top power grid: M1 rails and M3, M5 straps in the spine, and an M6 to M9
+# Top power grid: M1 rails and M3, M5 straps along the rows, and an M6 to M9
 # mesh over the whole top that drops onto the clusters' M5 straps
 
 source $::env(FLOW_DIR)/common/setup.tcl

@@ -23,7 +23,7 @@ set pin_margin 2.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# Power grid: M1 rails, M3 and M5 straps in the spine, M6 to M9 over all.
+# Power grid: M1 rails, M3 and M5 straps where the rows are, M6 to M9 over all.
 # Cuts between M6 and M7 and between M8 and M9 keep the deck's via spacing.
 set rail_width 0.018
 set m3_strap_width 0.090
@@ -52,8 +52,10 @@ set m9_strap_pitch 20.0
 set m9_strap_offset 4.0
 set m9_cut_pitch 0.114
 
-# Placement
+# Placement: guides for the taps and the reset synchronizers
 set place_density 0.60
+set tap_band_height 14.0
+set reset_guide_size 6.0
 
 # Routing
 set min_routing_layer M2

@@ -1,0 +1,3 @@
+# pea_cluster, functional mode for writing timing views, with no driving cells
+set ::timing_view 1
+source [file join [file dirname [info script]] pea_cluster.func.sdc]

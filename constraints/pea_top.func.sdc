@@ -1,0 +1,22 @@
+# pea_top, functional mode
+
+# Clocks
+create_clock -name core_clk -period 1111 -waveform {0 555.5} [get_ports core_clk]
+
+# cfg_clk is core_clk divided by two in the chip's clock controller, with its
+# rising edges aligned to core_clk's at the pins, so both clocks are timed as
+# one domain and every path between them gets one core_clk period.
+create_clock -name cfg_clk -period 2222 -waveform {0 1111} [get_ports cfg_clk]
+
+# Functional operation keeps scan shift and test mode off, so the clock gates
+# follow their enables and every scan flop takes its functional input.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] pea_top.common.sdc]
+
+# Scan chains, idle in this mode, with the stream interfaces' budget
+set_input_delay {*}$core -max 500 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
