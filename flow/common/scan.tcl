@@ -57,9 +57,16 @@ global_connect
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DFF* $master] && [lsearch -exact $excepted_flops [$inst getName]] < 0} {
-    lappend plain "[$inst getName] ($master)"
+  if {![string match DFF* $master]} {
+    continue
   }
+  if {[excepted [$inst getName]]} {
+    if {[lsearch -exact $excepted_flops [$inst getName]] < 0} {
+      lappend excepted_flops [$inst getName]
+    }
+    continue
+  }
+  lappend plain "[$inst getName] ($master)"
 }
 
 set file [open $report_dir/scan.txt w]
