@@ -55,20 +55,23 @@ While ``core_rst_n`` is low the stream interfaces accept and offer nothing:
 Pins
 ----
 
-The pin order on each edge is given by the top-level floorplan script and
-is listed, generated, with the hand-off views. The groups from south to
-north are:
+The pin order on each edge is set by the top-level floorplan script and
+can be read from the hand-off LEF. The groups from south to north are:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Groups, south to north
-   * - West
-     - scan controls and ``scan_in``, resets and clocks at the middle of the
-       spine height, AXI4-Lite, ingress stream
-   * - East
-     - egress stream, ``scan_out``
+   * - West, spine
+     - ``scan_mode``, ``scan_en`` and ``scan_in[31:20]``, AXI4-Lite and
+       ``cfg_irq``, resets and clocks, ingress stream
+   * - West, beside cluster 0
+     - ``scan_in[19:0]``, each facing the cluster pin that it feeds
+   * - East, spine
+     - ``scan_out[31:20]``, egress stream
+   * - East, beside cluster 7
+     - ``scan_out[19:0]``, each facing the cluster pin that drives it
 
 Every input is driven in the constraints by ``BUFx4_ASAP7_75t_R`` and every
 output is loaded with 10 fF. The ingress and egress streams have 0.5 ns of

@@ -624,6 +624,93 @@ a PE. The A0 layout leaves room for 150 cells beside that register in each
 PE bay, and the registers on the path keep stable names
 (``pe[k].u_pe.dm_we_s2`` in the RTL, k from 0 to ``NUM_PE`` - 1).
 
+Cluster floorplan
+-----------------
+
+The cluster's nine SRAMs block M1 to M4, and the cluster routes only up to
+M5, so only vertical M5 wires cross a memory. Every SRAM pin sits on one
+vertical edge of the macro on M4. The memories therefore stand in columns
+from the north edge with their pins facing the logic, and the south part of
+the cluster stays open for the switch and the spine interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column, west to east
+     - Contents
+     - Orientation
+     - Width (um)
+   * - West data
+     - data memories of PE0 over PE1
+     - MY, pins east
+     - 8.36
+   * - West PE bay
+     - PE0 (north), PE1 (south)
+     -
+     - 14.8
+   * - West context
+     - context memories of PE0 over PE1
+     - R0, pins west
+     - 16.72
+   * - Centre
+     - slot table at the north, sequencer and switch below it
+     -
+     - about 16
+   * - East context
+     - context memories of PE2 over PE3
+     - MY, pins east
+     - 16.72
+   * - East PE bay
+     - PE2 (north), PE3 (south)
+     -
+     - 14.8
+   * - East data
+     - data memories of PE2 over PE3
+     - R0, pins west
+     - 8.36
+
+Each PE sits in a bay between its two SRAMs, whose pins face it from both
+sides. A band along the south edge, 16.4 um deep, holds the spine
+interface registers, with the link registers at its west and east ends.
+Pins are placed by interface: clock, reset, slot broadcast, load bus,
+ingress, egress, status and the scan controls on the south edge; the west
+link, the offload output and ``scan_in`` on the west edge below the data
+column; the east link, the offload input and ``scan_out`` on the east
+edge. A 5.4 um square room in each PE bay, in front of the context
+memory's pins, is kept free of cells for the B0 change, and placement
+pulls each ``dm_we_s2`` register beside it.
+
+The plan's first cut was 128 by 97 um for 26,000 cells. The cluster places
+15,332 cells and 2,140 taps, so that outline placed at only 28.9%. The
+outline was resized from the placed area, with 25% growth from placement to
+the routed block taken until a routed run measures it: the core less the
+memories must be about 2,345 x 1.25 / 0.53 = 5,530 um2. Narrowing the die at
+the planned height overflowed the global route at the foot of the centre
+column, because horizontal wires cross a memory column only below it and in
+the gap between its two memories. The die was made taller and the gap wider,
+which gives the final outline of 95.742 by 102.6 um, with 2.16 um between
+stacked memories. The run records give each step.
+
+Top floorplan
+-------------
+
+The top is one row of eight clusters, all in R0, above the spine. With the
+cluster at 95.742 um the pitch is 103.68 um, rounded to the 0.432 um grid on
+which the sites and the M3 and M5 tracks of both levels meet, so the
+channels are 7.938 um wide. An aspect ratio of 6:1 sets the die at
+831.708 by 139.32 um (5.97:1), and the spine below the clusters is 36.72 um
+tall. The AXI4-Lite slave, command sequencer, slot counter and ingress FIFO
+sit at the west end of the spine beside their pins, and the egress FIFO at
+the east end. Each tap is held in a band under its own cluster, and each
+reset synchronizer beside the pins that it gates. The plan's 1,090 um
+width followed from its 128 um cluster.
+
+The top's own logic is much larger than the plan's estimate of 14,000
+cells: synthesis gives about 37,000 cells with 12,000 flops, and the placed
+top about 45,000. Most of it is storage that the data flow needs, so
+nothing was cut: the egress FIFO (31 beats of 129 bits), the equalizing
+delays of the taps (about 700 flops each) and the issue table (768 flops).
+
 Utilization
 -----------
 
