@@ -469,8 +469,12 @@ A write to COMMAND or LOAD_DATA_HI acts whatever the strobes.
 
 A read or write of any other offset gets SLVERR; a read then returns zero.
 A write to a read-only register is ignored, and a read of COMMAND or
-LOAD_DATA_HI returns zero, both with OKAY. An event sets its IRQ_STATUS bit
-even in the cycle of a write that clears it.
+LOAD_DATA_HI returns zero, both with OKAY. ``IRQ_STATUS.error`` is set only
+by a refused command or load, not by an unmapped offset or an unknown
+``op``. IRQ_STATUS clears the bits written as 1 in the bytes whose strobe
+is set. An event sets its IRQ_STATUS bit even in the cycle of a write that
+clears it. STATUS, RUN_SLOTS, RUN_HOLDS and OFFLOAD_DATA show the core
+side, so a ``cfg_rst_n`` alone leaves them as they are.
 
 Load window
 ~~~~~~~~~~~
@@ -481,7 +485,9 @@ takes: context, 64 bits at word 7:0 of the PE's context memory; data row,
 word 7:0; issue table, LOAD_DATA_LO bits 2:0 at entry 7:0 (cluster and PE
 ignored). With bit 15 set the word goes to every cluster. The load reaches
 the memory within 20 ``core_clk`` cycles of the write response, before any
-later command can act.
+later command can act; ``STATUS.busy`` covers only the cycle after the
+write. A load still on its way when ``core_rst_n`` is asserted may or may
+not reach its memory.
 
 Commands
 ~~~~~~~~

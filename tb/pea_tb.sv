@@ -1,0 +1,1016 @@
+// Self-checking top-level testbench of pea_top
+`timescale 1ns/1ps
+
+module pea_tb;
+
+  // Register map
+  localparam logic [15:0] ID = 16'h00;
+  localparam logic [15:0] STATUS = 16'h04;
+  localparam logic [15:0] COMMAND = 16'h08;
+  localparam logic [15:0] IRQ_STATUS = 16'h0C;
+  localparam logic [15:0] IRQ_ENABLE = 16'h10;
+  localparam logic [15:0] LOAD_ADDR = 16'h1C;
+  localparam logic [15:0] LOAD_DATA_HI = 16'h24;
+  localparam logic [15:0] OFFLOAD_ADDR = 16'h28;
+  localparam logic [15:0] OFFLOAD_COUNT = 16'h2C;
+  localparam logic [15:0] OFFLOAD_DATA = 16'h30;
+  localparam logic [15:0] RUN_SLOTS = 16'h44;
+  localparam logic [15:0] RUN_HOLDS = 16'h48;
+  localparam logic [31:0] ID_VALUE = 32'h5045_4131;
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  // Script operations, as model/make_cases.py writes them
+  localparam int OP_END = 0;
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_READ_ERROR = 3;
+  localparam int OP_LOAD_HI = 4;
+  localparam int OP_WAIT = 5;
+  localparam int OP_POLL = 6;
+  localparam int OP_STREAM = 7;
+  localparam int OP_RUN_WAIT = 9;
+  localparam int OP_OFFLOAD = 10;
+  localparam int OP_OFFLOAD_READ = 11;
+  localparam int OP_MARK = 12;
+  localparam int OP_MODE = 13;
+  localparam int OP_IRQ = 14;
+  localparam int OP_READ_MIN = 15;
+  localparam logic [31:0] NO_CHECK = 32'hFFFF_FFFF;
+
+  localparam int SCRIPT_SIZE = 4096;
+  localparam int BEAT_SIZE = 4096;
+  localparam int SAMPLE_SIZE = 1024;
+
+  // A load reaches its memory within this many core cycles of the write response
+  localparam int LOAD_SETTLE = 20;
+  localparam int POLL_LIMIT = 20000;
+  localparam longint WATCHDOG_CYCLES = 100000;
+
+  // Clocks and resets
+  real period_ns = 1.111;
+  real sample_delay;
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  // Ports
+  logic [15:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b1;
+  logic [15:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b1;
+  logic cfg_irq;
+  logic [127:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic s_axis_tlast = 1'b0;
+  logic [127:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b1;
+  logic m_axis_tlast;
+  logic [31:0] scan_out;
+
+  pea_top dut (
+    .core_clk       (core_clk),
+    .cfg_clk        (cfg_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .cfg_irq        (cfg_irq),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast),
+    .scan_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (32'd0),
+    .scan_out       (scan_out)
+  );
+
+  // Case data
+  logic [127:0] script [SCRIPT_SIZE];
+  logic [128:0] ingress_beats [BEAT_SIZE];
+  logic [128:0] egress_beats [BEAT_SIZE];
+  logic [15:0] offload_samples [SAMPLE_SIZE];
+
+  string test_name = "";
+  string case_files [4] = '{".script.hex", ".ingress.hex", ".egress.hex", ".offload.hex"};
+  string activity = "starting";
+  int errors = 0;
+  int checks = 0;
+  longint core_cycle = 0;
+  logic [31:0] random_state = 32'h1234_5678;
+
+  // Core clock with the register clock at half its rate, rising edges aligned
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    sample_delay = period_ns / 8.0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+      if (core_clk)
+        cfg_clk = ~cfg_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycle <= core_cycle + 1;
+
+  // Reporting
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR at %0.3f ns, core cycle %0d (%s): %s", $realtime, core_cycle, activity, message);
+  endfunction
+
+  function automatic void expect_true(input logic condition, input string message);
+    checks++;
+    if (condition !== 1'b1)
+      fail(message);
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    return (limit == 0) ? 0 : next_random() % limit;
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0 && checks > 0)
+      $display("%s: %0d checks passed in %0d core cycles", test_name, checks, core_cycle);
+    else
+      $display("%s: %0d errors in %0d checks", test_name, errors, checks);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    forever begin
+      @(posedge core_clk);
+      if (core_cycle > WATCHDOG_CYCLES) begin
+        fail("watchdog: the test did not finish");
+        finish_bench();
+      end
+    end
+  end
+
+  // Timing helpers: inputs change at a core falling edge, outputs are sampled
+  // a little later in the same half cycle, so both settle before the next
+  // rising edge.
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic cfg_sample_point();
+    do @(negedge core_clk); while (cfg_clk !== 1'b0);
+    #(sample_delay);
+  endtask
+
+  task automatic cfg_drive_point();
+    do @(negedge core_clk); while (cfg_clk !== 1'b1);
+  endtask
+
+  // Ingress source and egress sink
+
+  int in_next = 0;
+  int in_avail = 0;
+  int in_count = 0;
+  logic in_fire = 1'b0;
+  int gap_left = 0;
+  int out_next = 0;
+  int out_limit = 0;
+  logic out_fire = 1'b0;
+  int stall_left = 0;
+  int gap_percent = 0;
+  int stall_percent = 0;
+  int burst_limit = 1;
+  logic source_jump = 1'b0;
+  int source_jump_to = 0;
+
+  always @(negedge core_clk) begin
+    logic offering;
+    if (in_fire) begin
+      in_next++;
+      in_count++;
+    end
+    offering = s_axis_tvalid && !in_fire;
+    in_fire = 1'b0;
+    out_fire = 1'b0;
+
+    if (source_jump) begin
+      in_next = source_jump_to;
+      in_avail = source_jump_to + 1;
+      source_jump = 1'b0;
+      gap_left = 0;
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = ingress_beats[in_next][127:0];
+      s_axis_tlast = ingress_beats[in_next][128];
+    end else if (!offering) begin
+      s_axis_tvalid = 1'b0;
+      if (gap_left > 0) begin
+        gap_left--;
+      end else if (in_next < in_avail) begin
+        if (gap_percent > 0 && random_below(100) < gap_percent) begin
+          gap_left = random_below(burst_limit);
+        end else begin
+          s_axis_tvalid = 1'b1;
+          s_axis_tdata = ingress_beats[in_next][127:0];
+          s_axis_tlast = ingress_beats[in_next][128];
+        end
+      end
+    end
+
+    if (stall_left > 0) begin
+      stall_left--;
+      m_axis_tready = 1'b0;
+    end else if (stall_percent > 0 && random_below(100) < stall_percent) begin
+      stall_left = random_below(burst_limit);
+      m_axis_tready = 1'b0;
+    end else begin
+      m_axis_tready = 1'b1;
+    end
+
+    #(sample_delay);
+    in_fire = s_axis_tvalid && s_axis_tready;
+    out_fire = m_axis_tvalid && m_axis_tready;
+    if (out_fire) begin
+      checks++;
+      if (out_next >= out_limit) begin
+        fail($sformatf("egress beat %0d not expected: %h last %b", out_next, m_axis_tdata, m_axis_tlast));
+      end else if ({m_axis_tlast, m_axis_tdata} !== egress_beats[out_next]) begin
+        fail($sformatf("egress beat %0d is %h last %b, expected %h last %b", out_next,
+                       m_axis_tdata, m_axis_tlast, egress_beats[out_next][127:0], egress_beats[out_next][128]));
+      end
+      out_next++;
+    end
+  end
+
+  // Core-side protocol checks
+
+  logic core_rst_seen = 1'b0;
+  int core_release_window = 0;
+  logic last_rst_n_core = 1'b0;
+  logic held_m_valid = 1'b0;
+  logic [128:0] held_m_beat;
+
+  always @(negedge core_rst_n) core_rst_seen = 1'b1;
+
+  always @(negedge core_clk) begin
+    #(sample_delay);
+    if (core_rst_n && !last_rst_n_core)
+      core_release_window = 2;
+    if (!core_rst_n || core_release_window > 0) begin
+      if (s_axis_tready !== 1'b0)
+        fail("s_axis_tready is not low while core_rst_n is asserted or within two edges of its release");
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid is not low while core_rst_n is asserted or within two edges of its release");
+    end
+    if (core_rst_n && core_release_window > 0)
+      core_release_window--;
+    if (core_rst_n && last_rst_n_core) begin
+      if ($isunknown({s_axis_tready, m_axis_tvalid}))
+        fail("stream handshake outputs unknown after reset");
+      if (held_m_valid && !core_rst_seen) begin
+        if (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tdata} !== held_m_beat)
+          fail("m_axis_tvalid, tdata or tlast changed before the beat was accepted");
+      end
+    end
+    held_m_valid = m_axis_tvalid && !m_axis_tready && core_rst_n;
+    held_m_beat = {m_axis_tlast, m_axis_tdata};
+    core_rst_seen = 1'b0;
+    last_rst_n_core = core_rst_n;
+  end
+
+  // Register-side protocol checks, once a cfg_clk cycle
+
+  logic cfg_rst_seen = 1'b0;
+  int cfg_release_window = 0;
+  logic last_rst_n_cfg = 1'b0;
+  logic held_b = 1'b0;
+  logic [1:0] held_bresp;
+  logic held_r = 1'b0;
+  logic [33:0] held_rbeat;
+  int b_count = 0;
+  int r_count = 0;
+  longint last_ar_cycle = 0;
+  int last_ar_ingress = 0;
+
+  always @(negedge cfg_rst_n) cfg_rst_seen = 1'b1;
+
+  always @(negedge core_clk) begin
+    if (cfg_clk === 1'b0) begin
+      #(sample_delay);
+      if (cfg_rst_n && !last_rst_n_cfg)
+        cfg_release_window = 2;
+      if (!cfg_rst_n || cfg_release_window > 0) begin
+        if ({s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b000)
+          fail("awready, wready or arready not low while cfg_rst_n is asserted or within two edges of its release");
+      end
+      if (cfg_rst_n && cfg_release_window > 0)
+        cfg_release_window--;
+      if (cfg_rst_n && last_rst_n_cfg) begin
+        if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, cfg_irq}))
+          fail("AXI4-Lite outputs or cfg_irq unknown after reset");
+        if (s_axil_awready !== s_axil_wready)
+          fail("awready and wready differ");
+        if ((s_axil_awvalid && s_axil_awready) !== (s_axil_wvalid && s_axil_wready))
+          fail("write address and write data not accepted in the same cycle");
+        if (s_axil_awvalid && s_axil_awready && s_axil_bvalid && !s_axil_bready)
+          fail("write accepted while a write response is waiting");
+        if (held_b && !cfg_rst_seen && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== held_bresp))
+          fail("bvalid or bresp changed before the response was taken");
+        if (held_r && !cfg_rst_seen && (s_axil_rvalid !== 1'b1 || {s_axil_rresp, s_axil_rdata} !== held_rbeat))
+          fail("rvalid, rresp or rdata changed before the data was taken");
+        if (s_axil_bvalid && s_axil_bready)
+          b_count++;
+        if (s_axil_rvalid && s_axil_rready)
+          r_count++;
+        if (s_axil_arvalid && s_axil_arready) begin
+          last_ar_cycle = core_cycle;
+          last_ar_ingress = in_count;
+        end
+      end
+      held_b = s_axil_bvalid && !s_axil_bready && cfg_rst_n;
+      held_bresp = s_axil_bresp;
+      held_r = s_axil_rvalid && !s_axil_rready && cfg_rst_n;
+      held_rbeat = {s_axil_rresp, s_axil_rdata};
+      cfg_rst_seen = 1'b0;
+      last_rst_n_cfg = cfg_rst_n;
+    end
+  end
+
+  // AXI4-Lite master; each task starts and ends at a drive point
+
+  task automatic axil_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                            output logic [1:0] response);
+    logic address_done;
+    logic data_done;
+    logic response_done;
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobes;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    do begin
+      cfg_sample_point();
+      if (s_axil_awvalid && s_axil_awready)
+        address_done = 1'b1;
+      if (s_axil_wvalid && s_axil_wready)
+        data_done = 1'b1;
+      cfg_drive_point();
+      if (address_done)
+        s_axil_awvalid = 1'b0;
+      if (data_done)
+        s_axil_wvalid = 1'b0;
+    end while (!(address_done && data_done));
+    response_done = 1'b0;
+    do begin
+      cfg_sample_point();
+      if (s_axil_bvalid && s_axil_bready) begin
+        response_done = 1'b1;
+        response = s_axil_bresp;
+      end
+      cfg_drive_point();
+    end while (!response_done);
+  endtask
+
+  task automatic axil_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    logic done;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    done = 1'b0;
+    do begin
+      cfg_sample_point();
+      done = s_axil_arvalid && s_axil_arready;
+      cfg_drive_point();
+    end while (!done);
+    s_axil_arvalid = 1'b0;
+    done = 1'b0;
+    do begin
+      cfg_sample_point();
+      if (s_axil_rvalid && s_axil_rready) begin
+        done = 1'b1;
+        data = s_axil_rdata;
+        response = s_axil_rresp;
+      end
+      cfg_drive_point();
+    end while (!done);
+  endtask
+
+  task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected);
+    logic [1:0] response;
+    axil_write(address, data, 4'hF, response);
+    expect_true(response === expected, $sformatf("write of %h to %h answered %0d, expected %0d",
+                                                 data, address, response, expected));
+  endtask
+
+  task automatic read_expect(input logic [15:0] address, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    logic [1:0] response;
+    axil_read(address, data, response);
+    expect_true(response === OKAY && (data & mask) === (value & mask),
+                $sformatf("read of %h gave %h response %0d, expected %h under mask %h",
+                          address, data, response, value, mask));
+  endtask
+
+  task automatic read_value(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axil_read(address, data, response);
+    expect_true(response === OKAY, $sformatf("read of %h answered %0d", address, response));
+  endtask
+
+  task automatic poll(input logic [15:0] address, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    int count;
+    count = 0;
+    do begin
+      read_value(address, data);
+      count++;
+    end while ((data & mask) !== (value & mask) && count < POLL_LIMIT);
+    expect_true((data & mask) === (value & mask),
+                $sformatf("register %h never read %h under mask %h (last %h)", address, value, mask, data));
+  endtask
+
+  // Script steps
+
+  task automatic wait_streams();
+    int count;
+    count = 0;
+    while (out_next < out_limit && count < 50000) begin
+      @(negedge core_clk);
+      count++;
+    end
+    expect_true(out_next == out_limit, $sformatf("%0d of %0d egress beats arrived", out_next, out_limit));
+    expect_true(in_next == in_avail, $sformatf("%0d of %0d ingress beats were taken", in_next, in_avail));
+  endtask
+
+  task automatic run_wait(input logic [31:0] slots, input logic [31:0] flags);
+    poll(IRQ_STATUS, 32'h1, 32'h1);
+    wait_streams();
+    if (slots != NO_CHECK)
+      read_expect(RUN_SLOTS, slots, 32'hFFFF_FFFF);
+    if (flags[1])
+      read_expect(IRQ_STATUS, {28'd0, flags[0], 3'b001}, 32'h9);
+    write_expect(IRQ_STATUS, 32'h9, OKAY);
+  endtask
+
+  task automatic offload_read(input int count, input int first);
+    logic [31:0] data;
+    int received;
+    int reads;
+    received = 0;
+    reads = 0;
+    while (received < count && reads < POLL_LIMIT) begin
+      read_value(OFFLOAD_DATA, data);
+      reads++;
+      if (data[31]) begin
+        expect_true(data[15:0] === offload_samples[first + received] && data[30:16] === 15'd0,
+                    $sformatf("offload word %0d is %h, expected %h", received, data, offload_samples[first + received]));
+        received++;
+      end else begin
+        expect_true(data === 32'd0, $sformatf("empty OFFLOAD_DATA read gave %h", data));
+      end
+    end
+    expect_true(received == count, $sformatf("%0d of %0d offload words arrived", received, count));
+    poll(IRQ_STATUS, 32'h2, 32'h2);
+    write_expect(IRQ_STATUS, 32'h2, OKAY);
+    read_expect(OFFLOAD_DATA, 32'd0, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic run_script();
+    int pc;
+    int op;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] data;
+    logic [1:0] response;
+    if ($isunknown(script[0]) || script[0][127:96] == OP_END) begin
+      fail("the script is empty");
+      return;
+    end
+    for (pc = 0; pc < SCRIPT_SIZE; pc++) begin
+      if ($isunknown(script[pc])) begin
+        fail($sformatf("script step %0d is missing", pc));
+        return;
+      end
+      op = int'(script[pc][127:96]);
+      a = script[pc][95:64];
+      b = script[pc][63:32];
+      c = script[pc][31:0];
+      activity = $sformatf("step %0d, operation %0d", pc, op);
+      case (op)
+        OP_END: return;
+        OP_WRITE: begin
+          axil_write(a[15:0], b, c[3:0], response);
+          expect_true(response === c[5:4], $sformatf("write of %h to %h answered %0d, expected %0d",
+                                                     b, a[15:0], response, c[5:4]));
+        end
+        OP_READ: read_expect(a[15:0], b, c);
+        OP_READ_ERROR: begin
+          axil_read(a[15:0], data, response);
+          expect_true(response === SLVERR && data === 32'd0,
+                      $sformatf("read of unmapped %h gave %h response %0d", a[15:0], data, response));
+        end
+        OP_LOAD_HI: begin
+          write_expect(LOAD_DATA_HI, a, OKAY);
+          wait_core(LOAD_SETTLE);
+          cfg_drive_point();
+        end
+        OP_WAIT: begin
+          wait_core(a);
+          cfg_drive_point();
+        end
+        OP_POLL: poll(a[15:0], b, c);
+        OP_STREAM: begin
+          in_avail += a;
+          out_limit += b;
+        end
+        OP_RUN_WAIT: run_wait(a, b);
+        OP_OFFLOAD: begin
+          write_expect(OFFLOAD_ADDR, a, OKAY);
+          write_expect(OFFLOAD_COUNT, b, OKAY);
+          write_expect(COMMAND, 32'd2, OKAY);
+        end
+        OP_OFFLOAD_READ: offload_read(a, b);
+        OP_MARK: mark(a, b, c);
+        OP_MODE: begin
+          gap_percent = a;
+          stall_percent = b;
+          burst_limit = (c == 0) ? 1 : c;
+        end
+        OP_IRQ: begin
+          repeat (2) cfg_drive_point();
+          cfg_sample_point();
+          expect_true(cfg_irq === a[0], $sformatf("cfg_irq is %b, expected %b", cfg_irq, a[0]));
+          cfg_drive_point();
+        end
+        OP_READ_MIN: begin
+          read_value(a[15:0], data);
+          $display("register %h reads %0d (at least %0d expected)", a[15:0], data, b);
+          expect_true(data >= b, $sformatf("register %h reads %0d, expected at least %0d", a[15:0], data, b));
+        end
+        default: begin
+          fail($sformatf("unknown script operation %0d at step %0d", op, pc));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  // A write and a read of one register, the read offered some cycles after
+  // the write; returns the cycles in which each was accepted.
+  task automatic axil_exchange(input logic [15:0] address, input logic [31:0] value, input int read_delay,
+                               output longint write_cycle, output longint read_cycle, output logic [31:0] data);
+    logic write_done;
+    logic read_done;
+    logic response_done;
+    logic data_done;
+    int step;
+    s_axil_awaddr = address;
+    s_axil_wdata = value;
+    s_axil_wstrb = 4'hF;
+    s_axil_araddr = address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_arvalid = (read_delay == 0);
+    write_done = 1'b0;
+    read_done = 1'b0;
+    response_done = 1'b0;
+    data_done = 1'b0;
+    step = 0;
+    while (!(response_done && data_done) && step < 100) begin
+      cfg_sample_point();
+      if (!write_done && s_axil_awvalid && s_axil_awready && s_axil_wready) begin
+        write_done = 1'b1;
+        write_cycle = core_cycle;
+      end
+      if (!read_done && s_axil_arvalid && s_axil_arready) begin
+        read_done = 1'b1;
+        read_cycle = core_cycle;
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        response_done = 1'b1;
+        expect_true(s_axil_bresp === OKAY, "write answered SLVERR");
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        data_done = 1'b1;
+        data = s_axil_rdata;
+        expect_true(s_axil_rresp === OKAY, "read answered SLVERR");
+      end
+      cfg_drive_point();
+      step++;
+      if (write_done) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end
+      if (read_done)
+        s_axil_arvalid = 1'b0;
+      else if (step >= read_delay)
+        s_axil_arvalid = 1'b1;
+    end
+    expect_true(response_done && data_done, "a write and a read offered together did not both complete");
+  endtask
+
+  // Test hooks at the script's marks
+
+  task automatic mark(input int number, input logic [31:0] a, input logic [31:0] b);
+    if (test_name == "core_reset" && number == 1)
+      core_reset_in_run();
+    else if (test_name == "cfg_reset" && number == 1)
+      cfg_reset_in_run();
+    else if (test_name == "registers" && number == 2)
+      fifo_fill(a);
+    else if (test_name == "registers" && number == 3)
+      write_channel_rules();
+    else if (test_name == "workload" && number == 1)
+      measure_workload(a, b);
+    else
+      fail($sformatf("no action for mark %0d", number));
+  endtask
+
+  // core_rst_n alone, asserted and released in mid-cycle during a run
+  task automatic core_reset_in_run();
+    logic [31:0] load_address;
+    int base_out;
+    base_out = out_next;
+    wait_core(300);
+    expect_true(out_next > base_out && out_next < out_limit && in_next < in_avail,
+                "core reset not in mid-traffic");
+
+    @(negedge core_clk);
+    #(sample_delay / 2.0);
+    core_rst_n = 1'b0;
+    $display("core_rst_n asserted at %0.3f ns after %0d egress beats", $realtime, out_next);
+
+    cfg_drive_point();
+    read_expect(STATUS, 32'd0, 32'h8);
+    read_value(LOAD_ADDR, load_address);
+    write_expect(LOAD_DATA_HI, 32'h0BAD_0BAD, SLVERR);
+    read_expect(LOAD_ADDR, load_address, 32'hFFFF);
+    write_expect(COMMAND, 32'd1, SLVERR);
+    read_expect(IRQ_STATUS, 32'h4, 32'h5);
+    write_expect(IRQ_STATUS, 32'h4, OKAY);
+    wait_core(20);
+
+    // drop what is left of the run and offer the next beat from before the release
+    out_next = out_limit;
+    source_jump_to = in_avail;
+    source_jump = 1'b1;
+    wait_core(2);
+    #(sample_delay / 2.0);
+    core_rst_n = 1'b1;
+
+    wait_core(200);
+    expect_true(in_next == in_avail, "the beat offered at the core reset release was not taken");
+    read_expect(IRQ_STATUS, 32'd0, 32'h1);
+    cfg_drive_point();
+  endtask
+
+  // cfg_rst_n alone during a run, with transfers offered through it
+  task automatic cfg_reset_in_run();
+    logic [31:0] data;
+    logic [1:0] response;
+    int base_out;
+    int b_before;
+    int r_before;
+    logic address_done;
+    logic read_done;
+    logic response_done;
+    logic data_done;
+    logic read_data_done;
+    int count;
+    base_out = out_next;
+    wait_core(300);
+    expect_true(out_next > base_out && out_next < out_limit, "cfg reset not in mid-traffic");
+
+    // a first write whose response is left waiting, then a second write and a read
+    cfg_drive_point();
+    s_axil_bready = 1'b0;
+    s_axil_awaddr = IRQ_ENABLE;
+    s_axil_wdata = 32'h4;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    do begin
+      cfg_sample_point();
+      address_done = s_axil_awvalid && s_axil_awready;
+      cfg_drive_point();
+    end while (!address_done);
+    s_axil_wdata = 32'h1;
+    s_axil_araddr = ID;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b0;
+    repeat (3) cfg_drive_point();
+
+    do @(negedge core_clk); while (cfg_clk !== 1'b0);
+    #(sample_delay / 2.0);
+    cfg_rst_n = 1'b0;
+    $display("cfg_rst_n asserted at %0.3f ns after %0d egress beats", $realtime, out_next);
+    cfg_drive_point();
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_arvalid = 1'b1;
+    repeat (10) cfg_drive_point();
+    b_before = b_count;
+    r_before = r_count;
+
+    do @(negedge core_clk); while (cfg_clk !== 1'b0);
+    #(sample_delay / 2.0);
+    cfg_rst_n = 1'b1;
+
+    // the transfers offered across the release are each accepted once
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    response_done = 1'b0;
+    read_data_done = 1'b0;
+    count = 0;
+    do begin
+      cfg_sample_point();
+      if (s_axil_awvalid && s_axil_awready)
+        address_done = 1'b1;
+      if (s_axil_wvalid && s_axil_wready)
+        data_done = 1'b1;
+      if (s_axil_arvalid && s_axil_arready)
+        read_done = 1'b1;
+      if (s_axil_bvalid && s_axil_bready) begin
+        response_done = 1'b1;
+        expect_true(s_axil_bresp === OKAY, "write after the cfg reset not OKAY");
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        read_data_done = 1'b1;
+        expect_true(s_axil_rresp === OKAY && s_axil_rdata === ID_VALUE, "read of ID after the cfg reset is wrong");
+      end
+      cfg_drive_point();
+      if (address_done)
+        s_axil_awvalid = 1'b0;
+      if (data_done)
+        s_axil_wvalid = 1'b0;
+      if (read_done)
+        s_axil_arvalid = 1'b0;
+      count++;
+    end while (!(address_done && data_done && read_done && response_done && read_data_done) && count < 100);
+    expect_true(address_done && data_done && read_done && response_done && read_data_done,
+                "transfers offered at the cfg reset release not completed");
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    repeat (10) cfg_drive_point();
+    expect_true(b_count == b_before + 1, $sformatf("%0d write responses after the cfg reset, expected 1",
+                                                   b_count - b_before));
+    expect_true(r_count == r_before + 1, $sformatf("%0d read responses after the cfg reset, expected 1",
+                                                   r_count - r_before));
+  endtask
+
+  // with no run, the ingress FIFO takes four beats and then drops tready
+  task automatic fifo_fill(input int left_over);
+    wait_core(60);
+    expect_true(in_avail - in_next == left_over,
+                $sformatf("%0d beats left at the source with no run, expected %0d", in_avail - in_next, left_over));
+    @(negedge core_clk);
+    #(sample_delay);
+    expect_true(s_axis_tvalid && !s_axis_tready, "s_axis_tready high with a full ingress FIFO");
+    cfg_drive_point();
+  endtask
+
+  // write and read of one register together; write address and data together; one write response at a time
+  task automatic write_channel_rules();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic address_done;
+    logic response_done;
+    logic early;
+    longint write_cycle;
+    longint read_cycle;
+    int same_cycle;
+    int count;
+
+    // write and read of IRQ_ENABLE, the read offered 0 to 3 cycles after the write
+    old_value = 32'd0;
+    same_cycle = 0;
+    for (int delay = 0; delay < 4; delay++) begin
+      new_value = 32'(delay + 5);
+      axil_exchange(IRQ_ENABLE, new_value, delay, write_cycle, read_cycle, data);
+      if (read_cycle <= write_cycle)
+        expect_true(data[3:0] === old_value[3:0],
+                    $sformatf("read accepted %0s the write of one register gave %h, expected the old %h",
+                              (read_cycle == write_cycle) ? "with" : "before", data, old_value));
+      if (read_cycle == write_cycle)
+        same_cycle++;
+      read_expect(IRQ_ENABLE, new_value, 32'hF);
+      old_value = new_value;
+    end
+    expect_true(same_cycle > 0, "no write and read of one register were accepted in the same cycle");
+
+    // write address alone, then write data alone: nothing moves until both are there
+    for (int order = 0; order < 2; order++) begin
+      s_axil_awaddr = IRQ_ENABLE;
+      s_axil_wdata = (order == 0) ? 32'h3 : 32'h6;
+      s_axil_awvalid = (order == 0);
+      s_axil_wvalid = (order == 1);
+      early = 1'b0;
+      repeat (4) begin
+        cfg_sample_point();
+        if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready))
+          early = 1'b1;
+        cfg_drive_point();
+      end
+      expect_true(!early, "write address or data accepted without the other");
+      if (early) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        repeat (4) cfg_drive_point();
+        continue;
+      end
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      address_done = 1'b0;
+      count = 0;
+      do begin
+        cfg_sample_point();
+        address_done = s_axil_awvalid && s_axil_awready && s_axil_wready;
+        cfg_drive_point();
+        count++;
+      end while (!address_done && count < 100);
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      do begin
+        cfg_sample_point();
+        response_done = s_axil_bvalid && s_axil_bready;
+        cfg_drive_point();
+      end while (!response_done);
+      read_expect(IRQ_ENABLE, (order == 0) ? 32'h3 : 32'h6, 32'hF);
+    end
+
+    // a second write waits while the first one's response is not taken
+    s_axil_bready = 1'b0;
+    s_axil_awaddr = IRQ_ENABLE;
+    s_axil_wdata = 32'h9;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    do begin
+      cfg_sample_point();
+      address_done = s_axil_awvalid && s_axil_awready;
+      cfg_drive_point();
+    end while (!address_done);
+    s_axil_wdata = 32'hA;
+    early = 1'b0;
+    repeat (5) begin
+      cfg_sample_point();
+      if (s_axil_awvalid && s_axil_awready)
+        early = 1'b1;
+      cfg_drive_point();
+    end
+    expect_true(!early, "second write accepted while the first response was waiting");
+    s_axil_bready = 1'b1;
+    address_done = early;
+    count = 0;
+    while (!address_done && count < 100) begin
+      cfg_sample_point();
+      address_done = s_axil_awvalid && s_axil_awready;
+      cfg_drive_point();
+      count++;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    repeat (6) cfg_drive_point();
+    read_expect(IRQ_ENABLE, 32'hA, 32'hF);
+    write_expect(IRQ_ENABLE, 32'h0, OKAY);
+  endtask
+
+  // steady window of the sustained workload
+  task automatic measure_workload(input logic [31:0] macs, input logic [31:0] pe_slots);
+    logic [31:0] first_slots;
+    logic [31:0] last_slots;
+    logic [31:0] first_holds;
+    logic [31:0] last_holds;
+    longint first_cycle;
+    longint last_cycle;
+    int first_ingress;
+    int last_ingress;
+    real mac_rate;
+    real ingress_rate;
+
+    wait_core(200);
+    cfg_drive_point();
+    read_value(RUN_SLOTS, first_slots);
+    first_cycle = last_ar_cycle;
+    first_ingress = last_ar_ingress;
+    read_value(RUN_HOLDS, first_holds);
+    wait_core(1200);
+    cfg_drive_point();
+    read_value(RUN_SLOTS, last_slots);
+    last_cycle = last_ar_cycle;
+    last_ingress = last_ar_ingress;
+    read_value(RUN_HOLDS, last_holds);
+
+    expect_true(last_slots * 32 < pe_slots && first_slots > 0, "measurement window not inside the run");
+    mac_rate = real'(last_slots - first_slots) * real'(macs) / real'(pe_slots) / real'(last_cycle - first_cycle);
+    ingress_rate = real'(last_ingress - first_ingress) / real'(last_cycle - first_cycle);
+    $display("steady window: %0d core cycles, %0d slots, %0d holds, %0d ingress beats",
+             last_cycle - first_cycle, last_slots - first_slots, last_holds - first_holds, last_ingress - first_ingress);
+    $display("FIGURE mac_per_pe_cycle %.4f", mac_rate);
+    $display("FIGURE ingress_beats_per_cycle %.4f", ingress_rate);
+  endtask
+
+  // Main sequence
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("ERROR: no +test= given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'(seed) ^ 32'h9E37_79B9;
+    for (int i = 0; i < test_name.len(); i++)
+      random_state = (random_state * 33) ^ 32'(test_name[i]);
+    if (random_state == 0)
+      random_state = 1;
+
+    foreach (case_files[i]) begin
+      int handle;
+      handle = $fopen({"tests/cases/", test_name, case_files[i]}, "r");
+      if (handle == 0) begin
+        $display("ERROR: tests/cases/%s%s cannot be read", test_name, case_files[i]);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      $fclose(handle);
+    end
+    $readmemh({"tests/cases/", test_name, ".script.hex"}, script);
+    $readmemh({"tests/cases/", test_name, ".ingress.hex"}, ingress_beats);
+    $readmemh({"tests/cases/", test_name, ".egress.hex"}, egress_beats);
+    $readmemh({"tests/cases/", test_name, ".offload.hex"}, offload_samples);
+
+    repeat (8) @(negedge core_clk);
+    #(sample_delay / 2.0);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    repeat (40) @(negedge core_clk);
+    cfg_drive_point();
+
+    run_script();
+    activity = "end of script";
+    wait_core(100);
+    expect_true(out_next == out_limit && in_next == in_avail,
+                $sformatf("streams incomplete at the end: %0d/%0d egress, %0d/%0d ingress",
+                          out_next, out_limit, in_next, in_avail));
+    finish_bench();
+  end
+
+endmodule
