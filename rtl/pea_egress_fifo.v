@@ -47,7 +47,10 @@ localparam [POINTER_WIDTH-1:0] FIRST_ENTRY = 0;
 reg  out_valid;
 wire out_free;
 
-assign m_axis_tvalid = out_valid & port_reset_n;
+// The port's synchronizer drops the valid at once when the reset is
+// asserted. The spine reset reaches this end of the row some cycles later,
+// so until then the valid is held off by that reset as well.
+assign m_axis_tvalid = out_valid & port_reset_n & reset_n;
 assign popped = m_axis_tvalid & m_axis_tready;
 assign out_free = ~out_valid | popped;
 

@@ -30,7 +30,9 @@ reg         pin_last;
 reg         pin_valid;
 wire        accept;
 
-assign s_axis_tready = ready & port_reset_n;
+// As on the egress side, the ready stays off until the FIFO's own reset
+// has acted, whatever state it powered up in.
+assign s_axis_tready = ready & port_reset_n & reset_n;
 assign accept = s_axis_tvalid & s_axis_tready;
 
 always @(posedge clock) begin
