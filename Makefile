@@ -236,3 +236,4 @@ clean:
 
 # Continuous integration
 include ci.mk
+include checks.mk

@@ -72,11 +72,23 @@ end
 always @(posedge clock) begin
     if (out_free) begin
         if (stored_empty) begin
-            m_axis_tlast <= push_last;
             m_axis_tdata <= push_data;
         end else begin
-            m_axis_tlast <= storage[read_pointer][128];
             m_axis_tdata <= storage[read_pointer][127:0];
+        end
+    end
+end
+
+// tlast is known whenever the port is idle, so it is reset and taken from a
+// beat only when one is there
+always @(posedge clock) begin
+    if (!reset_n) begin
+        m_axis_tlast <= 1'b0;
+    end else if (out_free) begin
+        if (stored_empty) begin
+            m_axis_tlast <= push & push_last;
+        end else begin
+            m_axis_tlast <= storage[read_pointer][128];
         end
     end
 end

@@ -1,0 +1,136 @@
+Own checks on bad inputs
+========================
+
+``make checks`` runs the checks that the sign-off command does not make
+(``checks.mk``): the scan shift simulation of each level, the four-state
+reset simulation of the top on its RTL and its synthesized netlist, the
+SLVT share of each level, the sum of the two levels' static IR drop, and
+the floorplan and chain rules of ``make check`` and ``make check-chains``.
+Each was run once on a bad input, to see it fail. The bad inputs were made
+by hand in ``build/checks`` and are not kept in the repository.
+
+Results on the build when the checks were added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - Scan shift, cluster
+     - ``final.v``, 20 chains of 126 to 135 flops
+     - pass
+   * - Scan shift, cluster
+     - ``stitch.v`` and ``cts.v``
+     - pass
+   * - Scan shift, top
+     - ``stitch.v`` of both levels, 32 chains, 20 of them through the
+       eight clusters (1,008 to 1,080 flops), 12 of the top's own (301 to
+       1,065 flops)
+     - pass
+   * - Scan shift, top
+     - ``final.v``
+     - fails, the top is not routed yet
+   * - Reset, RTL and synthesized netlists
+     - 422 cycles from cycle 2
+     - fails on ``m_axis_tlast``, see below
+   * - SLVT share, cluster
+     - ``final.def``, 19,277 cells
+     - 5.06%, pass
+   * - SLVT share, top
+     - ``final.def``
+     - fails, no routed top yet (the top's ``cts.def`` reads 1.45%)
+   * - IR sum
+     - ``build/signoff/<level>/report.json``
+     - fails, neither level has a whole sign-off run yet
+   * - Floorplan rules, cluster
+     - ``place.def``
+     - fails on utilization, 48.6% expected routed against 53%
+   * - Chain rules, cluster
+     - ``final.def``
+     - pass
+
+Scan shift on a moved scan input
+--------------------------------
+
+In a copy of the cluster's ``stitch.v``, the scan input of chain 5's flop
+at position 40 (``pe[1].u_pe.dst_s5[2]``) was moved to the net that feeds
+the flop before it, so that the chain skips one flop::
+
+    make scan-shift-pea_cluster SCAN_NETLIST_pea_cluster=build/checks/bad_chain/stitch.v
+
+The other 19 chains passed, and chain 5 failed::
+
+    FAIL chain 5: 131 flops, inverted, 125 of 260 bits wrong, first at cycle 133 (scan_out 1)
+    FATAL: checks/scan_shift_tb.sv:79: scan shift: 1 of 20 chains failed
+
+Because the shifted bits are random, a chain that is one flop short or long
+gets about half of its bits wrong.
+
+Reset with a register's reset removed
+-------------------------------------
+
+In a copy of the RTL, ``cfg_irq`` lost its reset in ``pea_axil_slave``::
+
+    make reset-x-rtl RESET_RTL_FILES="$(ls build/checks/bad_reset/rtl/*.v)"
+
+``cfg_irq`` was unknown for the 20 cycles until the register side left
+reset::
+
+    FAIL cfg_irq: unknown in 20 of 422 cycles, first at cycle 2 (x)
+    FAIL m_axis_tlast: unknown in 422 of 422 cycles, first at cycle 2 (x)
+    FATAL: checks/reset_x_tb.sv:153: reset: 2 of 12 control outputs were unknown after reset
+
+``m_axis_tlast`` fails on the unchanged RTL too, and on the synthesized
+netlists. The egress FIFO loads its output register's ``tlast`` from
+``push_last`` in every cycle that the register is free, and ``push_last``
+stays unknown until a slot writes the clusters' egress registers, so the
+output is unknown whenever ``m_axis_tvalid`` is low. Every other control
+output is known from cycle 2, the first cycle after both clocks have
+reset their registers. Checking from cycle 1 fails ``s_axil_bresp``,
+``s_axil_rresp`` and ``cfg_irq``, which are reset at the second
+``cfg_clk`` edge.
+
+SLVT share of a made-up DEF
+---------------------------
+
+A DEF of six SLVT and four RVT inverters, a fill cell and a memory::
+
+    make slvt-share-pea_cluster SLVT_LAYOUT_pea_cluster=build/checks/bad_slvt/made_up.def
+
+    slvt_share: build/checks/bad_slvt/made_up.def: 10 cells (4 RVT, 0 LVT, 6 SLVT), left out: macros 1, fill, decap and taps 1
+    FAIL slvt_share: SLVT share 60.00% (at most 35%)
+
+With a limit of 4% given on the command line, the routed cluster failed
+as well (``FAIL slvt_share: SLVT share 5.06% (at most 4%)``). A DEF whose
+``COMPONENTS`` count differs from the cells it lists fails before any
+share is worked out.
+
+IR sum of made-up reports
+-------------------------
+
+Two made-up reports, with ``ir_drop_pct`` of 0.95 for the cluster and 2.4
+for the top::
+
+    make ir-sum IR_REPORT_DIR=build/checks/ir_made_up_fail
+
+    ir_sum: pea_cluster: ir check pass, worst rail 0.950%
+    ir_sum: pea_top: ir check fail, worst rail 2.400%
+    FAIL every rail, worst figures: 0.950 + 2.400 = 3.350% (at most 3%)
+
+A cluster report with ``ir_drop_mv`` alone fails as missing
+(``gives no ir_drop_pct``). Where a report gives a figure for each net,
+such as ``ir_drop_pct_VDD``, the sum is taken rail by rail. Otherwise each
+level's worst rail is added, which can only overstate the sum. No real
+report with an ``ir`` section exists yet, so the names of the per-net
+figures have not been seen.
+
+Not checked
+-----------
+
+The floorplan and chain rules do not run on the top yet:
+``flow/check_floorplan.tcl`` stops at the missing ``utilization_growth``
+and ``flow/check_chains.tcl`` at the missing ``scan_chain_count`` in
+``flow/pea_top/settings.tcl``. The scan simulation takes the top's chains
+0 to 19 to pass the eight clusters' chains of the same number in turn,
+as the RTL wires them.
