@@ -28,9 +28,11 @@ and says whether that test exists yet.
      - Slot, hold and reset input registers and the gate's enable are on
        the free-running branch; every data port register stays behind the
        gate.
-     - Bench run with hold items in mid-run, which checks that every link,
-       ingress and egress word arrives once and in order.
-     - open
+     - Bench run ``+test=holds``: ingress gaps and egress stalls
+       together give 2,764 hold items, with a link, ingress and egress
+       word every slot, each checked once and in order against the
+       model.
+     - passes
    * - R2
      - With the gate closed through reset, write enables and egress valids
        never reset and the first load after reset fires a stale data
@@ -40,9 +42,11 @@ and says whether that test exists yet.
      - A slot-valid bit travels with each slot and qualifies every side
        effect. The gate is open in reset, idle, load and offload. The
        cluster reset is held 16 cycles, longer than the pipeline.
-     - Bench runs of a load right after reset and of a run's drain; gate
-       simulation from random starts in sign-off.
-     - open
+     - Bench runs ``+test=core_reset`` (a load first after reset,
+       memories kept) and ``+test=load_run_offload`` (each run drains
+       before its offload); gate simulation of the cluster's
+       synthesized and final netlists from random and all-ones starts.
+     - passes; the top's gate simulation is open
    * - R3
      - Every slot in flight might produce two beats, so credit for the
        worst case needs a 42-beat egress FIFO, or a 16-beat FIFO holds the
@@ -51,17 +55,19 @@ and says whether that test exists yet.
      - The issue table records each slot's egress beat, a program makes at
        most one beat a slot, and the FIFO is sized from the credit loop
        (24 beats).
-     - The sustained workload (``FIGURE mac_per_pe_cycle``) with egress,
-       and a run with ``m_axis_tready`` stalling in mid-run.
-     - open
+     - Bench runs ``+test=workload`` (``FIGURE mac_per_pe_cycle`` 1.0
+       with an egress beat every slot) and ``+test=egress_stall``
+       (3,976 hold items from ``m_axis_tready`` stalls).
+     - passes
    * - R4
      - An equalization loop that takes one beat every two slots loses
        every other beat if a beat is popped on every slot.
      - medium
      - The issue table records whether each slot takes a beat, and the
        FIFO is popped only then.
-     - Bench run at one beat every two slots with gaps in the source.
-     - open
+     - Bench run ``+test=ingress_half``: one beat every two slots with
+       random gaps in the source (890 hold items).
+     - passes
    * - R5
      - Without a select register, the switch loading at the end of S2 sees
        the next slot's selects, and the offsets the compiler sees were
@@ -70,9 +76,10 @@ and says whether that test exists yet.
      - The slot-table word is registered in S1. The specification and the
        model fix the offsets (3 slots within a cluster, three cycles from
        a result to an operand in the next cluster).
-     - Bench run of PE-to-PE transfers within a cluster and into the next
-       cluster, checked against the model.
-     - open
+     - Bench run ``+test=transfer``: PE-to-PE at 3 slots within a
+       cluster and at 5 slots to both neighbours, checked against the
+       model.
+     - passes
    * - R6
      - The top's ``core_clk`` registers are delayed to the clusters'
        insertion (about 600 ps at SS) while a small ``cfg_clk`` tree
@@ -91,8 +98,9 @@ and says whether that test exists yet.
        an eleventh SRAM.
      - medium
      - ``NUM_PE`` is 3 or 4, chosen by placed cell count.
-     - The first synthesis record in the run records.
-     - open
+     - The first synthesis record: 14,006 cells at four PEs and 10,381
+       at three, so four PEs place nearest the estimate.
+     - done
    * - R8
      - A top chain threads chain ``k`` of all eight clusters, so with eight
        chains a cluster it is a whole cluster long (about 2,500 flops).
@@ -110,9 +118,9 @@ and says whether that test exists yet.
      - Bays about 30 um wide, switch and select register at the foot of
        the centre column, a thin port band on the south edge, the outline
        resized from the first placement.
-     - The first placement's density and congestion maps and global route
-       overflow in the run records.
-     - open
+     - The cluster outline record: congestion of each outline at global
+       route, with no overflow on the final one.
+     - done at placement
    * - R10
      - The plan's utilization (cells over the core less macros) and the
        sign-off command's ``utilisation_pct`` (cells, taps and macros over
@@ -121,8 +129,9 @@ and says whether that test exists yet.
      - The specification defines utilization as placed standard cells
        over the core less the macros, and the project's script measures
        it.
-     - The floorplan check in CI.
-     - open
+     - The floorplan check in CI (``make check``), which measures
+       utilization by the specification's definition.
+     - runs in CI
    * - R11
      - A0 carries the predicate bit in no register, so gating at the data
        SRAM pins in S5 needs four new flops a PE, against one flop a PE
@@ -142,6 +151,10 @@ and says whether that test exists yet.
      - Each interface's ready and valid outputs are gated by its domain's
        synchronizer output, which falls at once; those paths are bounded
        by ``set_max_delay``.
-     - Bench runs of each reset alone in mid-traffic, with an access in the
-       first cycle after each reset ends.
-     - open
+     - Bench runs ``+test=core_reset`` and ``+test=cfg_reset``: each
+       reset alone in mid-traffic with transfers offered through it,
+       and an access in the first cycle after it ends. The bench's
+       monitor checks in every run that no transfer completes while
+       reset holds a ready or valid off.
+     - passes
+
