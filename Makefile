@@ -181,7 +181,8 @@ check: $(BUILD_DIR)/place.odb
 # Scan chains on a stitched block
 CHAINS_STAGE ?= stitch
 CHAINS_DEF ?= $(BUILD_DIR)/$(CHAINS_STAGE).def
-export CHAINS_DEF
+CHAINS_LIST ?= $(BUILD_DIR)/scan_chains.txt
+export CHAINS_DEF CHAINS_LIST
 
 check-chains: $(BUILD_DIR)/$(CHAINS_STAGE).odb
 	openroad -no_splash -exit $(FLOW_DIR)/check_chains.tcl 2>&1 | tee $(LOG_DIR)/check_chains.log | grep -E '^(pass|FAIL|check_chains)'

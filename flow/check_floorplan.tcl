@@ -91,46 +91,49 @@ foreach memory $memories {
 }
 pass "keep-outs checked around [llength $memories] memories"
 
-# Strips in front of the memory pins, left for hold buffers
-set densest 0.0
-foreach memory $memories {
-  set box [$memory getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set side ""
-  foreach iterm [$memory getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      set side [expr {[[$iterm getBBox] xMin] < $centre ? "west" : "east"}]
-      break
+# Strips in front of the memory pins, held at half density for the hold
+# buffers that the clock tree stage puts there
+if {$stage eq "place"} {
+  set densest 0.0
+  foreach memory $memories {
+    set box [$memory getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set side ""
+    foreach iterm [$memory getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set side [expr {[[$iterm getBBox] xMin] < $centre ? "west" : "east"}]
+        break
+      }
+    }
+    if {$side eq "west"} {
+      set x_min [expr {[$box xMin] - ($macro_halo + $pin_room_width) * $dbu}]
+      set x_max [expr {[$box xMin] - $macro_halo * $dbu}]
+    } else {
+      set x_min [expr {[$box xMax] + $macro_halo * $dbu}]
+      set x_max [expr {[$box xMax] + ($macro_halo + $pin_room_width) * $dbu}]
+    }
+    set y_min [$box yMin]
+    set y_max [$box yMax]
+    set covered 0.0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      set overlap_x [expr {min([$cell xMax], $x_max) - max([$cell xMin], $x_min)}]
+      set overlap_y [expr {min([$cell yMax], $y_max) - max([$cell yMin], $y_min)}]
+      if {$overlap_x > 0 && $overlap_y > 0} {
+        set covered [expr {$covered + double($overlap_x) * $overlap_y}]
+      }
+    }
+    set density [expr {100.0 * $covered / (($x_max - $x_min) * double($y_max - $y_min))}]
+    set densest [expr {max($densest, $density)}]
+    if {$density > $pin_room_density} {
+      fail [format "pin strip of %s is %.1f%% full, over %d%%" [$memory getName] $density $pin_room_density]
     }
   }
-  if {$side eq "west"} {
-    set x_min [expr {[$box xMin] - ($macro_halo + $pin_room_width) * $dbu}]
-    set x_max [expr {[$box xMin] - $macro_halo * $dbu}]
-  } else {
-    set x_min [expr {[$box xMax] + $macro_halo * $dbu}]
-    set x_max [expr {[$box xMax] + ($macro_halo + $pin_room_width) * $dbu}]
-  }
-  set y_min [$box yMin]
-  set y_max [$box yMax]
-  set covered 0.0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set cell [$inst getBBox]
-    set overlap_x [expr {min([$cell xMax], $x_max) - max([$cell xMin], $x_min)}]
-    set overlap_y [expr {min([$cell yMax], $y_max) - max([$cell yMin], $y_min)}]
-    if {$overlap_x > 0 && $overlap_y > 0} {
-      set covered [expr {$covered + double($overlap_x) * $overlap_y}]
-    }
-  }
-  set density [expr {100.0 * $covered / (($x_max - $x_min) * double($y_max - $y_min))}]
-  set densest [expr {max($densest, $density)}]
-  if {$density > $pin_room_density} {
-    fail [format "pin strip of %s is %.1f%% full, over %d%%" [$memory getName] $density $pin_room_density]
-  }
+  pass [format "pin strips at most %.1f%% full" $densest]
 }
-pass [format "pin strips at most %.1f%% full" $densest]
 
 # Memory orientation: pins face the PE bay between a PE's two memories
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -298,6 +301,20 @@ if {$registers == 0} {
   pass "B0 room beside $registers write-enable registers"
 }
 
+# The highest routing level that a routed net's wire reaches
+proc wire_level {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+  set level 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $paths} {
+      set level [expr {max($level, [[$decoder getLayer] getRoutingLevel])}]
+    }
+  }
+  return $level
+}
+
 # Routing layers: settings against the sign-off limits, then the layout
 set limits [open signoff/$block_name.limits.toml]
 set top_layer ""
@@ -319,14 +336,8 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set shapes [$wire getShapes]
-    foreach shape $shapes {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        fail "net [$net getName] has a wire above $max_routing_layer"
-        break
-      }
-    }
+  if {$wire ne "NULL" && [wire_level $wire] > $top_level} {
+    fail "net [$net getName] has a wire above $max_routing_layer"
   }
 }
 set supply_pins 0

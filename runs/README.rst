@@ -4,14 +4,21 @@ Runs
 .. image:: pea_cluster_place.png
    :width: 320
 
-The placed cluster: memories in blue, standard cells in orange, taps in grey,
-and the four B0 rooms in red outline.
+.. image:: pea_cluster_final.png
+   :width: 320
+
+The placed cluster (memories in blue, standard cells in orange, taps in
+grey, the four B0 rooms in red outline) and the routed cluster (M2 to M5,
+with the memories left empty but for the M5 straps).
 
 Every run that decided something is listed here, failed ones too, with a
 record beside this file. Slacks are setup slacks at the slow corner (SS,
 0.63 V, 100 C) with the constraints in ``constraints/``. Before the clock
 tree the clocks are ideal, hold is not judged, and placement slacks rest on
 wires estimated from the placement, timed as sign-off will time them.
+From the clock tree on, clocks are propagated, both corners are timed,
+setup is the worst of SS and FF and hold is taken at FF (0.77 V, 0 C); the
+routed block is timed on extracted parasitics.
 Synthesis slacks are the synthesis tool's own estimate of the layout. Areas are standard cells with taps,
 without the memories (4,283.7 um2 at four PEs). Cell counts leave out the
 memories and, for placements, the taps, which are given apart. The memory
@@ -120,3 +127,84 @@ estimate.
      -
      -
      - failed as it should
+   * - `Scan chains stitched by location <cluster_scan_chains.rst>`_
+     - stitch
+     - +55.8
+     - 0
+     - not judged
+     -
+     - not routed
+     - 2,343
+     - 15,350 and 2,140 taps
+   * - `Clock tree, memories on the nearest leaf <cluster_clock_tree.rst>`_
+     - cts
+     - +1.7
+     - 0
+     - +9.7
+     -
+     - not routed
+     - not kept
+     - not kept
+   * - `Clock tree, a buffer for each memory clock pin <cluster_clock_tree.rst>`_
+     - cts
+     - +0.1
+     - 0
+     - +1.4
+     -
+     - not routed
+     - not kept
+     - not kept
+   * - `Same, tree buffers at most 40 um apart <cluster_clock_tree.rst>`_
+     - cts
+     - +44.2
+     - 0
+     - +0.1
+     -
+     - not routed
+     - 2,606
+     - 18,200 and 2,140 taps
+   * - `Placement with a region for each half's PEs <cluster_route.rst>`_
+     - place
+     - -608.3
+     - not kept
+     - not judged
+     - 0 (22.5% over 100%)
+     - not routed
+     - not kept
+     - not kept
+   * - `Global route of the cluster <cluster_route.rst>`_
+     - global_route
+     - -349.2
+     - -10,237
+     - -12.1
+     - 0 (4.7% over 100%)
+     - not routed
+     - 2,677
+     - 18,989 and 2,140 taps
+   * - `Detailed route trial, same global route <cluster_route.rst>`_
+     - route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 2,677
+     - 18,989 and 2,140 taps
+   * - `Routed cluster <cluster_route.rst>`_
+     - final
+     - +26.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 2,710
+     - 19,277, 2,140 taps and 73,159 fill
+   * - `Floorplan check of the routed cluster <cluster_route.rst>`_
+     - check
+     -
+     -
+     -
+     -
+     -
+     -
+     - failed on utilization (48.9%)

@@ -23,6 +23,11 @@ if {[llength $corners] > 1} {
 }
 foreach corner $corners {
   set libraries [concat $::env([string toupper $corner]_CELL_LIBS) $::env(MACRO_LIBS)]
+  # A hardened block has a view of each corner (MACRO_LIBS_FAST and so on)
+  set corner_macros MACRO_LIBS_[string toupper $corner]
+  if {[info exists ::env($corner_macros)] && $::env($corner_macros) ne ""} {
+    set libraries [concat $::env([string toupper $corner]_CELL_LIBS) $::env($corner_macros)]
+  }
   foreach lib $libraries {
     if {[llength $corners] > 1} {
       read_liberty -corner $corner $lib
@@ -52,6 +57,16 @@ proc load_constraints {} {
   }
 }
 
+# Behind the clock tree: the port budgets count from the registers' mean
+# clock arrival, and clock wires, routed on M4 and M5, are estimated as M5
+# (19 ohm/um) rather than at the platform's 51 ohm/um
+proc load_clocked_constraints {} {
+  set ::clock_tree_built 1
+  load_constraints
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+}
+
 # Every stage leaves a database for the next and a DEF for the open tools
 proc save_stage {name} {
   write_db $::build_dir/$name.odb
@@ -62,9 +77,74 @@ proc save_stage {name} {
 proc report_stage {} {
   set file $::report_dir/timing.txt
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $file
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $file
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners {
+      set out [open $file a]
+      puts $out "\nWorst paths at the $corner corner"
+      close $out
+      report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end >> $file
+    }
+  }
   report_tns >> $file
   report_wns >> $file
   report_worst_slack -max >> $file
+  report_tns -min >> $file
+  report_worst_slack -min >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/limits.txt
   report_design_area > $::report_dir/area.txt
   report_cell_usage > $::report_dir/cells.txt
+}
+
+# Insertion delay and skew at each corner: the rising edge at register
+# clock pins, early to late, with the memories apart
+proc clock_arrivals {corner pins} {
+  set times {}
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      lappend times [list $early $late]
+    }
+  }
+  return $times
+}
+
+# Midway between early and late, as the port budgets count, and the whole
+# range with the derates
+proc describe_arrivals {label times} {
+  if {[llength $times] == 0} {
+    return "$label: none\n"
+  }
+  set middles [lmap time $times {expr {([lindex $time 0] + [lindex $time 1]) / 2}}]
+  set first [tcl::mathfunc::min {*}$middles]
+  set last [tcl::mathfunc::max {*}$middles]
+  set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+  set earliest [tcl::mathfunc::min {*}[lmap time $times {lindex $time 0}]]
+  set latest [tcl::mathfunc::max {*}[lmap time $times {lindex $time 1}]]
+  return [format "%s: %d, insertion %.1f to %.1f ps, mean %.1f, skew %.1f; with derates %.1f to %.1f\n" \
+    $label [llength $times] $first $last $mean [expr {$last - $first}] $earliest $latest]
+}
+
+proc report_clocks {file} {
+  set registers {}
+  set memories {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property [get_property $pin instance] is_memory]} {
+      lappend memories $pin
+    } else {
+      lappend registers $pin
+    }
+  }
+  set text ""
+  foreach corner $::corners {
+    append text "corner $corner\n"
+    append text [describe_arrivals registers [clock_arrivals $corner $registers]]
+    append text [describe_arrivals memories [clock_arrivals $corner $memories]]
+    with_output_to_variable skew {report_clock_skew -corner $corner -digits 1}
+    append text "$skew\n"
+  }
+  set out [open $file w]
+  puts -nonewline $out $text
+  close $out
+  puts $text
 }

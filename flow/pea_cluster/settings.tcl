@@ -45,13 +45,33 @@ set place_density 0.47
 set b0_room_width 5.4
 set b0_room_height 5.4
 
+# Scan chains. Twenty chains of about 131 flops make a top chain through
+# the eight clusters about 1,050 flops long. The context memory columns
+# divide the die into three regions, and each chain takes one band of flops
+# in each, so that it crosses each column once.
+set scan_chain_count 20
+set scan_chain_max_flops 136
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+set scan_column_master fakeram_256x64
+
+# Clock tree and hold. Without a bound on the distance between buffers the
+# tree builder drove leaves 60 um away, which the timer read as 60 ps of
+# skew the builder did not see.
+set cts_cluster_size 24
+set cts_max_skew 30
+set cts_buffer_distance 40
+set cts_branch_buffer BUFx4_ASAP7_75t_R
+set cts_memory_buffer BUFx6f_ASAP7_75t_R
+set hold_margin 10
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M5
+set filler_cells {FILLER*}
 
-# Targets held by flow/check_floorplan.tcl. The growth from placement to
-# the routed block (tree, hold buffers, repair) is an estimate until the
-# first routed run measures it.
+# Targets held by flow/check_floorplan.tcl. The placed block is held to the
+# growth that the outline was sized with. The first routed run grew by 16%
+# and missed the target at 48.9%, which the outline has yet to follow.
 set utilization_target 53.0
 set utilization_tolerance 3.0
 set utilization_growth 1.25

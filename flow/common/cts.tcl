@@ -1,0 +1,174 @@
+# Clock tree, then setup repair at the slow corner and hold repair at the fast one
+
+source $::env(FLOW_DIR)/common/setup.tcl
+load_design $::env(BUILD_DIR)/stitch.odb
+load_constraints
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Clock wires run on M4 and M5, so they are estimated as M5 (19 ohm/um)
+# rather than at the platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# Memory clock pins come off before the tree is built. Left on, they made
+# the whole tree 66 ps later and were still clocked after the flops. They
+# join the register tree once it stands.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_clock]} {
+      lappend memory_clocks [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $memory_clocks] memory clock pins taken off the tree"
+
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+  -distance_between_buffers $cts_buffer_distance
+report_cts -out_file $report_dir/cts.txt
+
+# Each memory clock pin gets a buffer of its own beside it, driven from the
+# net that feeds the nearest leaf of its branch, so that it is clocked with
+# the flops at the leaves. A memory clock pin takes 25 fF, as much as a leaf
+# of flops, which would slow the leaf that it joined.
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        incr flops
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {$flops > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set leaves [dict create]
+foreach entry $memory_clocks {
+  lassign $entry iterm root
+  if {![dict exists $leaves $root]} {
+    dict set leaves $root [leaf_nets $root]
+  }
+  lassign [centre [$iterm getBBox]] pin_x pin_y
+  set nearest ""
+  foreach leaf [dict get $leaves $root] {
+    set driver [driver_of $leaf]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [centre [$driver getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no leaf of [$root getName] for [[$iterm getInst] getName]"
+  }
+  set feed ""
+  foreach input [$nearest getITerms] {
+    if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+      set feed [$input getNet]
+    }
+  }
+  $iterm connect $feed
+
+  # In front of the pin, past the memory's halo
+  set memory_box [[$iterm getInst] getBBox]
+  set reach [expr {round(($macro_halo + 0.5) * $dbu)}]
+  set x [expr {$pin_x < ([$memory_box xMin] + [$memory_box xMax]) / 2 ? [$memory_box xMin] - $reach : [$memory_box xMax] + $reach}]
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set buffer [insert_buffer -buffer_cell $cts_memory_buffer -load_pins [get_pins $pin_name] \
+    -location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name clock_memory -net_name clock_memory]
+  puts "cts: $pin_name behind [get_full_name $buffer], fed from [$feed getName]"
+}
+
+# A branch of a few sinks may be left without a tree. Its registers get
+# one buffer, so that no register clock pin hangs on the port or the gate.
+foreach net [$block getNets] {
+  set source ""
+  foreach bterm [$net getBTerms] {
+    if {[get_property [get_ports [$bterm getName]] is_clock]} {
+      set source [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set source [[$iterm getInst] getName]
+    }
+  }
+  if {$source eq ""} {
+    continue
+  }
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend registers [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $registers] > 0} {
+    set buffer [insert_buffer -buffer_cell $cts_branch_buffer -load_pins $registers -buffer_name clock_branch -net_name clock_branch]
+    puts "cts: [llength $registers] registers on $source had no tree, now behind [get_full_name $buffer]"
+  }
+}
+detailed_placement
+
+# Constraints again, now that the tree stands
+load_clocked_constraints
+estimate_parasitics -placement
+
+report_clocks $report_dir/clock_tree.txt
+
+# Repair: setup at the slow corner, then hold at the fast one with a margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clocks $report_dir/clock.txt
+report_stage
+save_stage cts

@@ -1,0 +1,35 @@
+# Detailed route, the antenna check, and repair on the extracted routes
+
+source $::env(FLOW_DIR)/common/setup.tcl
+load_design $::env(BUILD_DIR)/global_route.odb
+load_clocked_constraints
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Every net is extracted exactly, as sign-off extracts them, rather than the
+# repair's quick reading of the nets away from the worst paths
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules -exact]
+
+detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+
+# The kit's LEF has no antenna rules, so the check counts none; a rule
+# that a later kit brings is repaired with metal bridges
+set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+}
+puts "route: $antennas antenna violations"
+
+# Timing on the extracted routes, before and after repair. Each round of
+# repair routes the changed nets and extracts again.
+extract_parasitics {*}$extraction -for_timing
+report_checks -path_delay min_max -group_path_count 3 -format full_clock_expanded > $report_dir/timing_routed.txt
+report_worst_slack -max >> $report_dir/timing_routed.txt
+report_worst_slack -min >> $report_dir/timing_routed.txt
+repair_routed_timing -hold_margin $hold_margin -extract_args $extraction
+
+extract_parasitics {*}$extraction -for_timing
+report_stage
+save_stage route
