@@ -38,6 +38,7 @@ cell_libs = $(foreach vt,$(VT),\
 
 export SLOW_CELL_LIBS := $(call cell_libs,SS)
 export FAST_CELL_LIBS := $(call cell_libs,FF)
+export TYPICAL_CELL_LIBS := $(call cell_libs,TT)
 export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,$(VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -150,12 +151,12 @@ gds: $(BUILD_DIR)/final.gds
 # corner is written in a session of its own, from the stage that
 # ABSTRACT_SOURCE names.
 ABSTRACT_SOURCE ?= final
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
 export SDC_VIEW := constraints/$(BLOCK).view.sdc
 ABSTRACT_FILES := $(BUILD_DIR)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(BLOCK)_$(corner).lib)
 
 $(BUILD_DIR)/abstract.stamp: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb FORCE
-	@$(STAMP) $@ $< $(FLOW_DIR)/common/abstract.tcl $(COMMON_FILES) $(LIBRARY_FILES) $(FAST_CELL_LIBS) $(LAYOUT_TOOL_FILES) $(SDC_FILES) -- ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)
+	@$(STAMP) $@ $< $(FLOW_DIR)/common/abstract.tcl $(COMMON_FILES) $(LIBRARY_FILES) $(FAST_CELL_LIBS) $(TYPICAL_CELL_LIBS) $(LAYOUT_TOOL_FILES) $(SDC_FILES) -- ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW_CORNERS="$(VIEW_CORNERS)"
 
 $(BUILD_DIR)/$(BLOCK).lef: $(BUILD_DIR)/abstract.stamp
 	STAGE=abstract VIEW=lef ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
@@ -166,9 +167,6 @@ $(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/abstract.stamp
 	  $(LAYOUT_RUN) $(FLOW_DIR)/common/abstract.tcl 2>&1 | tee $(LOG_DIR)/abstract_$*.log > /dev/null
 
 abstract: $(ABSTRACT_FILES)
-
-views:
-	$(MAKE) abstract ABSTRACT_SOURCE=final
 
 # Floorplan and scan rules on the placed block
 CHECK_DEF ?= $(BUILD_DIR)/place.def
@@ -222,7 +220,8 @@ equivalence: $(BUILD_DIR)/$(PROOF_STAGE).v
 	cd $(PROOF_DIR) && $(PROOF_RUN) > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
 
 # Aliases by level
-CLUSTER_STAGES := synth floorplan pdn scan place check picture equivalence
+CLUSTER_STAGES := synth floorplan pdn scan place stitch cts global_route route final gds abstract check check-chains \
+  picture picture-final equivalence
 $(addprefix cluster-,$(CLUSTER_STAGES)):
 	$(MAKE) $(@:cluster-%=%) BLOCK=pea_cluster
 
@@ -233,7 +232,7 @@ $(addprefix top-,$(TOP_STAGES)):
 clean:
 	rm -rf $(BUILD_DIR)
 
-.PHONY: FORCE synth floorplan pdn scan place stitch cts global_route route final gds abstract views check check-chains picture picture-final equivalence clean $(addprefix cluster-,$(CLUSTER_STAGES)) $(addprefix top-,$(TOP_STAGES))
+.PHONY: FORCE synth floorplan pdn scan place stitch cts global_route route final gds abstract check check-chains picture picture-final equivalence clean $(addprefix cluster-,$(CLUSTER_STAGES)) $(addprefix top-,$(TOP_STAGES))
 
 # Continuous integration
 include ci.mk

@@ -74,3 +74,10 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/macros/fakeram7_256x32.v"]
+
+# The hardened cluster, from the cluster's own build
+[[macro]]
+name = "pea_cluster"
+lef = "build/pea_cluster/pea_cluster.lef"
+gds = "build/pea_cluster/final.gds"
+lib = { slow = "build/pea_cluster/pea_cluster_slow.lib", typical = "build/pea_cluster/pea_cluster_typical.lib", fast = "build/pea_cluster/pea_cluster_fast.lib" }
