@@ -18,7 +18,7 @@ context columns are full::
     [INFO GRT-9011] Tightest area (36.5, 60.4) (38.8, 62.7) um: 141% of what detailed routing can fill; 4.7% of the die is above 100%.
 
 That was 126% and 3.3% after placement, before the tree, the hold buffers
-and the chains. The cause is in the placement: a PE does not fit its
+and the chains. The cause lies in the placement. A PE does not fit its
 14.8 um bay, and PE0 and PE2 spill about 40% of their cell area (195 and
 194 um2) into the free centre column, on the far side of their context
 memory. Their nets cross the memory column through the 2.16 um gap. Of the
@@ -71,8 +71,9 @@ Detailed route
 --------------
 
 A trial on the same global route reached no violation in 6.5 minutes on 8
-threads, so the flow went on despite the global route's timing. In the
-flow the router again ended with none::
+threads. The flow therefore goes on to detailed routing in spite of the
+global route's timing, and leaves setup to the repair on the extracted
+routes. In the flow the router again ended with none::
 
     [INFO DRT-0199]   Number of violations = 0.
 
@@ -106,6 +107,8 @@ Routed block
      - +26.1 ps, 0
    * - Hold WNS, TNS at FF
      - +10.4 ps, 0
+   * - Setup WNS at FF, hold WNS at SS
+     - +272.5 ps, +29.9 ps
    * - Worst setup path
      - load bus register ``load_data[38]`` to PE1's data memory
    * - Router violations, wire faults, antenna violations
