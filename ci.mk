@@ -3,7 +3,7 @@
 # both levels' constraints
 
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LEVELS := pea_cluster pea_top
 
 ci: tools-check ci-bench ci-flow ci-early
