@@ -225,7 +225,7 @@ CLUSTER_STAGES := synth floorplan pdn scan place stitch cts global_route route f
 $(addprefix cluster-,$(CLUSTER_STAGES)):
 	$(MAKE) $(@:cluster-%=%) BLOCK=pea_cluster
 
-TOP_STAGES := synth floorplan pdn scan place check picture equivalence
+TOP_STAGES := synth floorplan pdn scan place stitch cts global_route route final check picture equivalence
 $(addprefix top-,$(TOP_STAGES)):
 	$(MAKE) $(@:top-%=%) BLOCK=pea_top
 

@@ -208,3 +208,111 @@ estimate.
      -
      -
      - failed on utilization (48.9%)
+   * - `Top clock tree on the cluster's placed views <pea_top_clock_tree.rst>`_
+     - cts
+     - -163.6
+     - -16,948
+     - 4,953 hold buffers
+     -
+     -
+     -
+     -
+   * - `Top clock tree, routed cluster views, SLVT trunk <pea_top_clock_tree.rst>`_
+     - cts
+     - -165.3
+     - -2,900
+     - 4,617 hold buffers
+     -
+     -
+     -
+     -
+   * - `Top clock tree, one leaf a unit <pea_top_clock_tree.rst>`_
+     - cts
+     - -155.5
+     - -1,801
+     - 3,260 hold buffers
+     -
+     -
+     -
+     -
+   * - `Top clock tree, latch at the end of chain 31 <pea_top_clock_tree.rst>`_
+     - cts
+     - -196.1
+     - -11,579
+     - 3,288 hold buffers
+     -
+     -
+     -
+     -
+   * - `Top clock tree, east reset on its own repeaters <pea_top_clock_tree.rst>`_
+     - cts
+     - -104.2
+     - -791
+     - 3,193 hold buffers
+     -
+     -
+     -
+     -
+   * - `Top clock tree, fastest flop at the end of chain 31 <pea_top_clock_tree.rst>`_
+     - cts
+     - -30.8
+     - -39.6
+     - +0.1
+     -
+     -
+     - 8,112
+     - 49,005 and 9,385 taps
+   * - `Top global route, trunk on M4 <pea_top_route.rst>`_
+     - global_route
+     - -56.3
+     - -1,025
+     - +1.1
+     - 0
+     -
+     -
+     -
+   * - `Top global route, trunk on M6 and M7 <pea_top_route.rst>`_
+     - global_route
+     - -8.6
+     - -34.7
+     - +1.9
+     - 0 (929 gcell edges in the first routes)
+     -
+     - 9,172
+     - 61,755 and 9,385 taps
+   * - `Routed top <pea_top_route.rst>`_
+     - final
+     - +0.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 9,222
+     - 62,471, 9,385 taps and fill
+   * - `Flat timing of the array, SS <pea_top_flat_timing.rst>`_
+     - flat timing
+     - +23.3
+     - 0
+     - +36.0 (skew 51.4)
+     -
+     -
+     -
+     -
+   * - `Flat timing of the array, FF <pea_top_flat_timing.rst>`_
+     - flat timing
+     - +272.2
+     - 0
+     - +10.2 (skew 35.1)
+     -
+     -
+     -
+     -
+   * - `Flat timing on wrong parasitics <pea_top_flat_timing.rst>`_
+     - flat timing
+     -
+     -
+     -
+     -
+     -
+     -
+     - failed as it should

@@ -93,6 +93,59 @@ guide east_reset [list $east_left $east_bottom $die_width [expr {$east_bottom + 
 # Global placement
 global_placement -timing_driven -virtual_cts -density $place_density
 
+# The east synchronizer's reset crosses the whole spine within its bound,
+# on repeaters of its own
+proc reset_loads {net unit} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match "$unit.*" [$inst getName]]} {
+      lappend found $iterm
+    } elseif {[get_property [get_lib_cells */[[$inst getMaster] getName]] is_buffer]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend found {*}[reset_loads [$output getNet] $unit]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+lassign $long_wire_resets reset_port reset_unit
+set reset_pins [reset_loads [[$block findBTerm $reset_port] getNet] $reset_unit]
+if {[llength $reset_pins] == 0} {
+  error "place: $reset_port reaches no pin of $reset_unit"
+}
+set load_x [expr {[tcl::mathop::+ {*}[lmap iterm $reset_pins {expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}}]] / [llength $reset_pins]}]
+set load_y [expr {[tcl::mathop::+ {*}[lmap iterm $reset_pins {expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}}]] / [llength $reset_pins]}]
+set pin_y [expr {round([pin_y $reset_port] * $dbu)}]
+set count [expr {int(ceil(($load_x / $dbu) / $long_wire_spacing))}]
+set net [[$block findBTerm $reset_port] getNet]
+set repeater_master [[ord::get_db] findMaster $long_wire_buffer]
+foreach iterm $reset_pins {
+  $iterm disconnect
+}
+for {set step 0} {$step < $count} {incr step} {
+  set share [expr {$step / double($count)}]
+  set repeater [odb::dbInst_create $block $repeater_master "reset_repeater_$step"]
+  $repeater setLocation [expr {round($load_x * $share)}] [expr {round($pin_y + ($load_y - $pin_y) * $share)}]
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $net
+  set net [odb::dbNet_create $block "reset_repeater_${step}_out"]
+  [$repeater findITerm Y] connect $net
+  $repeater setDoNotTouch 1
+  set_net_routing -layers $long_wire_layers [get_nets [$net getName]]
+}
+foreach iterm $reset_pins {
+  $iterm connect $net
+}
+global_connect
+puts "place: $reset_port reaches [llength $reset_pins] pins of $reset_unit through $count repeaters on $long_wire_layers"
+
 # Repair: slew, load and fanout first (scan_en gets its buffer tree here), then setup
 estimate_parasitics -placement
 repair_design

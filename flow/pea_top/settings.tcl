@@ -57,9 +57,55 @@ set place_density 0.60
 set tap_band_height 14.0
 set reset_guide_size 6.0
 
+# Wires across the spine that set a bound get SLVT repeaters of their own
+# every 80 um on M6 and M7, about 0.4 ps/um at the slow corner against the
+# 0.9 ps/um of the repair's buffers: the reset of the east synchronizer,
+# and a scan chain whose last hop is over 200 um long
+set long_wire_buffer BUFx12f_ASAP7_75t_SL
+set long_wire_spacing 80.0
+set long_wire_layers M6-M7
+set long_wire_resets {core_rst_n u_east_reset_sync}
+
+# Clock tree. The trunk has a repeater at least every 100 um, in SLVT,
+# which took 170 ps off the way to the clusters at the slow corner. It
+# routes on M6 and M7, since on M4 its routes came out 40 ps slower than
+# those of its copy for cfg_clk. The stubs and delay lines are RVT like the
+# cluster's own tree, so that the two sides of each leaf track over the
+# corners. The lines start at about the length that the cluster's
+# insertion asks for and are trimmed once the trees under them stand.
+set root_x 1.0
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_segment 100.0
+set trunk_layers M6-M7
+set stub_buffer BUFx4_ASAP7_75t_R
+set stub_depth 1.5
+set delay_buffer BUFx4_ASAP7_75t_R
+set delay_initial 8
+set delay_pitch 1.0
+set delay_offset 2.16
+set delay_rounds 4
+set cfg_trunk_offset 2.16
+set cts_cluster_size 24
+set cts_max_skew 30
+set cts_buffer_distance 40
+
+# Hold repair adds no margin: the timing already takes what switching
+# neighbours cost a hold check, and a margin of 10 ps was paid twice
+set hold_margin 0
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+set filler_cells {FILLER*}
 
 # Scan: the reset synchronizers stay plain flops
 set scan_exceptions {u_*reset_sync.*}
+
+# Top chains by clock, first and last chain of each. A chain through the
+# clusters is eight cluster chains of at most 136 flops, and the top's own
+# chains are held to that length.
+set scan_chains {core_clk {20 30} cfg_clk {31 31}}
+set scan_chain_max_flops 1088
+set scan_region_master pea_cluster
+set long_hop_length 200
+set long_hop_flop SDFHx4_ASAP7_75t_SL
