@@ -49,11 +49,12 @@ gate: $(BUILD_DIR)/place.odb $(GATE_FIXED_LIBS) | $(LOG_DIR)
 	  status=$$?; grep -E '^(pass|FAIL|  |check_place)' $(GATE_LOG); \
 	  awk '/^check_place: reading/ { reading = 1 } reading && /\[(WARNING|ERROR) STA-/ { print "FAIL constraint: " $$0; bad = 1 } END { exit bad }' $(GATE_LOG) && exit $$status
 
-# Early sign-off: the cluster on its placed layout, the top on its netlist
-# with the cluster's views written from the placed cluster
+# Early sign-off: the cluster on its placed layout, the top on its netlist.
+# A checkout without the cluster's views gets them from the placed cluster,
+# which is enough to judge the top's constraints; routed views are kept.
 ci-early:
 	$(SIGNOFF) run signoff/pea_cluster.toml --early build/pea_cluster/place.def --out build/signoff/pea_cluster.ci.early
-	$(MAKE) abstract BLOCK=pea_cluster ABSTRACT_SOURCE=place
+	test -f build/pea_cluster/pea_cluster_typical.lib || $(MAKE) abstract BLOCK=pea_cluster ABSTRACT_SOURCE=place
 	$(MAKE) synth BLOCK=pea_top
 	$(SIGNOFF) run signoff/pea_top.toml --early build/pea_top/synth.v --out build/signoff/pea_top.ci.early
 
