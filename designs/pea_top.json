@@ -74,7 +74,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeregfile_128x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "pea_cluster"
   ],
   "platform": "asap7",
   "flow": null,

@@ -81,3 +81,9 @@ name = "pea_cluster"
 lef = "build/pea_cluster/pea_cluster.lef"
 gds = "build/pea_cluster/final.gds"
 lib = { slow = "build/pea_cluster/pea_cluster_slow.lib", typical = "build/pea_cluster/pea_cluster_typical.lib", fast = "build/pea_cluster/pea_cluster_fast.lib" }
+
+# Byte-address bits of AXI4-Lite
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset within a word is ignored, as the interface document states"
