@@ -20,6 +20,9 @@ def fail(message):
 
 
 def number(value, where):
+    # The report gives each figure as a record whose "value" holds the number
+    if isinstance(value, dict) and "value" in value:
+        value = value["value"]
     if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
         fail(f"{where} is {value!r}, not a number")
     return float(value)
