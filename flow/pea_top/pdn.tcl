@@ -34,9 +34,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m9_cut_pitch
 
 # Clusters: their M5 straps are their supply pins, reached from the M6
-# straps that cross them
+# straps that cross them. The clusters' own M7 straps stand over each pin
+# pair whatever the cluster's place, so the current leaves M6 at once.
 define_pdn_grid -name clusters -macro -cells {pea_cluster} -voltage_domains CORE
+add_pdn_stripe -grid clusters -layer M7 -width $cluster_m7_strap_width -spacing $cluster_m7_strap_spacing \
+  -pitch $cluster_m7_strap_pitch -offset $cluster_m7_strap_offset
 add_pdn_connect -grid clusters -layers {M5 M6}
+add_pdn_connect -grid clusters -layers {M6 M7} -cut_pitch $m7_cut_pitch
+add_pdn_connect -grid clusters -layers {M7 M8}
 
 pdngen
 

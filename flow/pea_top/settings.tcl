@@ -25,6 +25,9 @@ set tap_distance 25
 
 # Power grid: M1 rails, M3 and M5 straps where the rows are, M6 to M9 over all.
 # Cuts between M6 and M7 and between M8 and M9 keep the deck's via spacing.
+# The sign-off solver draws each cluster's current at the middle of its M5
+# pins (y = 88.02), so an M6 pair straddles that line and M7 straps of the
+# clusters' own grid stand over the pin pairs; M8 and M9 carry power only.
 set rail_width 0.018
 set m3_strap_width 0.090
 set m3_strap_pitch 5.4
@@ -36,21 +39,35 @@ set m5_strap_offset 1.2
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 4.32
-set m6_strap_offset 1.0
+set m6_strap_offset 1.468
 set m7_strap_width 0.544
 set m7_strap_spacing 0.192
-set m7_strap_pitch 10.8
+set m7_strap_pitch 5.4
 set m7_strap_offset 2.0
 set m7_cut_pitch 0.078
+set cluster_m7_strap_width 0.544
+set cluster_m7_strap_spacing 0.192
+set cluster_m7_strap_pitch 5.4
+set cluster_m7_strap_offset 1.024
 set m8_strap_width 1.6
 set m8_strap_spacing 1.0
-set m8_strap_pitch 20.0
-set m8_strap_offset 4.0
+set m8_strap_pitch 5.2
+set m8_strap_offset 3.52
 set m9_strap_width 1.6
 set m9_strap_spacing 1.0
-set m9_strap_pitch 20.0
+set m9_strap_pitch 5.2
 set m9_strap_offset 4.0
 set m9_cut_pitch 0.114
+
+# Bumps: VDD and VSS alternate on a 34.56 x 40 um grid, three columns to a
+# cluster pitch. Sign-off takes points every 4 um along the M9 straps under
+# each 16 um pad (flow/pea_top/bump_sources.py).
+set bump_pitch_x 34.56
+set bump_pitch_y 40.0
+set bump_origin_x 18.414
+set bump_origin_y 8.02
+set bump_pad_size 16.0
+set bump_point_pitch 4.0
 
 # Placement: guides for the taps and the reset synchronizers
 set place_density 0.60
