@@ -719,3 +719,83 @@ clock tree cells and taps, but no fill or decap) over the core area less
 the macros. The cluster outline is sized so that this is 53% in the routed
 cluster. The sign-off command's ``utilisation_pct`` counts the macros too
 and reads about 17 points higher on the same layout.
+
+Power grid
+----------
+
+The array runs from VDD at 0.7 V typical with VSS. The static drop is split
+between the levels: at most 1.0% inside a cluster, from its M5 power pins to
+its cells, and at most 2.0% in the top, from the bumps to the cluster pins
+and the top's own cells, so the sum stays within 3%.
+
+The cluster has M1 rails, M3 straps along the rows and M5 straps that run
+over the memories too and are the cluster's supply pins. The top has the
+same M1, M3 and M5 where its rows are, and a mesh from M6 to M9 over the
+whole die. M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - Cluster M3
+     - vertical
+     - 0.09
+     - 2.7
+   * - Cluster M5 (pins)
+     - vertical
+     - 0.12
+     - 5.4
+   * - Top M6
+     - horizontal
+     - 0.288
+     - 4.32
+   * - Top M7, and the clusters' M7 over each cluster
+     - vertical
+     - 0.544
+     - 5.4
+   * - Top M8
+     - horizontal
+     - 1.6
+     - 5.2
+   * - Top M9
+     - vertical
+     - 1.6
+     - 5.2
+
+The cluster's M3 straps are placed so that one of each net stands inside a
+PE bay next to the memory halo. Over each cluster the top adds M7 straps
+of its own, placed on the cluster's pin pairs, so that the current of every
+pin climbs from M5 to M8 without running along M6. An M6 pair straddles the
+middle of the cluster pins (y = 88.02 um), where the sign-off solver draws
+each cluster's current.
+
+The top is fed at bumps on M9. The bump sites lie on a grid of 34.56 um
+along the array (a third of the cluster pitch) by 40 um across it, from
+(18.414, 8.02) um, four rows of 24, with VDD and VSS alternating like a
+checkerboard. Each pad is 16 um square, and the sign-off takes its feed
+points on the M9 straps of the pad's net under it, every 4 um. The cluster
+power for the analysis is that of its own sign-off run, 55.7 mW with the
+SRAM estimates of 2.4 mW per 256x64, 1.8 mW per 128x64 and 1.2 mW per
+256x32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit (%)
+     - VDD (%)
+     - VSS (%)
+   * - Cluster
+     - 1.0
+     - 0.73
+     - 0.40
+   * - Top, at the bumps
+     - 2.0
+     - 1.69
+     - 1.89
+
+The drops were measured on the routed layouts with the new grids added, as
+the run records state, and are to be confirmed on a full rebuild.

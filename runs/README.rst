@@ -316,3 +316,12 @@ estimate.
      -
      -
      - failed as it should
+   * - `Power grids, cluster and top <power_grid.rst>`_
+     - power grid on the routed layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     - drop: cluster 0.73 / 0.40%, top at bumps 1.69 / 1.89% (VDD / VSS)
