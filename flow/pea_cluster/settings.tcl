@@ -31,8 +31,8 @@ set tap_distance 25
 # Power grid: M1 rails, M3 and M5 straps, the M5 straps are the pins
 set rail_width 0.018
 set m3_strap_width 0.090
-set m3_strap_pitch 2.7
-set m3_strap_offset 2.124
+set m3_strap_pitch 5.4
+set m3_strap_offset 2.7
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
