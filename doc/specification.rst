@@ -743,7 +743,7 @@ whole die. M8 and M9 carry power only.
    * - Cluster M3
      - vertical
      - 0.09
-     - 2.7
+     - 5.4
    * - Cluster M5 (pins)
      - vertical
      - 0.12
@@ -765,8 +765,11 @@ whole die. M8 and M9 carry power only.
      - 1.6
      - 5.2
 
-The cluster's M3 straps are placed so that one of each net stands inside a
-PE bay next to the memory halo. Over each cluster the top adds M7 straps
+The cluster's M3 straps stay at 5.4 um. At 2.7 um, with one of each net
+inside every PE bay next to the memory halo, the drop inside the cluster
+fell to 0.73% (VDD) and 0.40% (VSS), but the straps left too few legal
+sites for the scan flops and detailed placement failed, so the VSS drop of
+1.13% inside the cluster is still open. Over each cluster the top adds M7 straps
 of its own, placed on the cluster's pin pairs, so that the current of every
 pin climbs from M5 to M8 without running along M6. An M6 pair straddles the
 middle of the cluster pins (y = 88.02 um), where the sign-off solver draws
@@ -788,7 +791,11 @@ SRAM estimates of 2.4 mW per 256x64, 1.8 mW per 128x64 and 1.2 mW per
      - Limit (%)
      - VDD (%)
      - VSS (%)
-   * - Cluster
+   * - Cluster, 5.4 um M3 (built)
+     - 1.0
+     - 0.84
+     - 1.13
+   * - Cluster, 2.7 um M3 (grid alone)
      - 1.0
      - 0.73
      - 0.40
@@ -797,5 +804,7 @@ SRAM estimates of 2.4 mW per 256x64, 1.8 mW per 128x64 and 1.2 mW per
      - 1.69
      - 1.89
 
-The drops were measured on the routed layouts with the new grids added, as
-the run records state, and are to be confirmed on a full rebuild.
+The top's figures were measured on the routed top with the new grid put in
+place of the old one, as the power grid record states; the top has not yet
+been rebuilt on it. The built cluster's figures are those of its first
+whole sign-off run.
