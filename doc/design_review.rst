@@ -89,9 +89,11 @@ and says whether that test exists yet.
      - The ``cfg_clk`` tree is delayed at its root with the trunk's buffers
        and wire, so its registers arrive within 100 ps of the ``core_clk``
        registers they exchange data with.
-     - The skew script over both clocks at every corner, and hold buffer
-       counts in the run records.
-     - open (clock tree not built yet)
+     - The flat timing script (``make flat-timing``), the project's
+       skew check over both clocks at each corner: cfg_clk registers
+       sit 23.0 ps (SS) and 14.4 ps (FF) from the core_clk registers
+       they meet; 5,930 hold buffers in the top's record.
+     - passes
    * - R7
      - At five PEs the 9x9 switch needs 36 select bits plus lane control,
        more than the 32-bit slot table, and the floorplan has no place for
@@ -107,9 +109,11 @@ and says whether that test exists yet.
      - medium
      - About 20 chains a cluster and as many top scan ports, so a top
        chain is at most about 1,000 flops.
-     - The scan shift simulation through every chain, and the floorplan
-       check of chain lengths.
-     - open (chains not stitched yet)
+     - The scan shift simulation (``make scan-shift-pea_cluster``,
+       ``scan-shift-pea_top``) and the chain check: cluster chains of
+       126 to 135 flops, top chains of 1,008 to 1,080 through the
+       clusters and 1,060 to 1,065 of the top's own.
+     - passes
    * - R9
      - The PEs hold about 85% of the cells. At a 53% cluster average a
        24 um bay puts a PE at about 80% local density, beside SRAM pin
@@ -118,9 +122,9 @@ and says whether that test exists yet.
      - Bays about 30 um wide, switch and select register at the foot of
        the centre column, a thin port band on the south edge, the outline
        resized from the first placement.
-     - The cluster outline record: congestion of each outline at global
-       route, with no overflow on the final one.
-     - done at placement
+     - The cluster outline and route records: no overflow at global
+       route, the router clean, 48.9% routed utilization.
+     - done; utilization open
    * - R10
      - The plan's utilization (cells over the core less macros) and the
        sign-off command's ``utilisation_pct`` (cells, taps and macros over
