@@ -4,6 +4,7 @@
 import argparse
 import collections
 import os
+import re
 import shutil
 
 from cell_models import fail, kit_files, model_of, read_models, read_netlist, read_text, write_cells
@@ -27,16 +28,23 @@ def read_chains(path):
     return chains
 
 
+def cell_family(master):
+    match = re.match(r"^([A-Za-z]+?)x[0-9p]+(DC)?_ASAP7_75t_(R|L|SL)$", master)
+    return match.group(1) if match else master
+
+
 # Flops and inversion of each chain; a lockup latch adds no cycle
 def chain_figures(chains, instances, models, path):
     figures = {}
     for chain, elements in chains.items():
         flops = 0
         inverted = 0
-        for name, master in elements:
-            if instances.get(name) != master:
-                found = instances.get(name, "nothing")
-                fail(f"{path}: chain {chain} lists {name} as {master}, the netlist has {found}")
+        for name, listed in elements:
+            # Repair after stitching may resize a flop or change its flavour,
+            # so the cell family must agree and the netlist's cell is used
+            master = instances.get(name)
+            if master is None or cell_family(master) != cell_family(listed):
+                fail(f"{path}: chain {chain} lists {name} as {listed}, the netlist has {master or 'nothing'}")
             model = model_of(master, models)
             if model is None or model["kind"] not in ("flop", "latch"):
                 fail(f"chain {chain}: {master} is neither a flop nor a latch of the kit")
