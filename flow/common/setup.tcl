@@ -67,6 +67,52 @@ proc load_clocked_constraints {} {
   set_wire_rc -clock -layer M5
 }
 
+# End caps on the grid's via arrays. The metal above each array is drawn
+# further along its direction, to the given length (um) past the outer cuts.
+proc cap_supply_vias {cut_layer_name length} {
+  set tech [ord::get_db_tech]
+  set cut_layer [$tech findLayer $cut_layer_name]
+  set metal [$cut_layer getUpperLayer]
+  set reach [expr {round($length * [$tech getDbUnitsPerMicron])}]
+  set capped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        set cuts [lmap box [$via getBoxes] {
+          if {[$box getTechLayer] ne $cut_layer} continue
+          list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        if {[llength $cuts] == 0} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        set x_min [expr {$x + [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 0}]]}]
+        set y_min [expr {$y + [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 1}]]}]
+        set x_max [expr {$x + [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 2}]]}]
+        set y_max [expr {$y + [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 3}]]}]
+        if {[$metal getDirection] eq "HORIZONTAL"} {
+          set box [list [expr {$x_min - $reach}] $y_min [expr {$x_max + $reach}] $y_max]
+        } else {
+          set box [list $x_min [expr {$y_min - $reach}] $x_max [expr {$y_max + $reach}]]
+        }
+        odb::dbSBox_create $swire $metal {*}$box [$sbox getWireShapeType]
+        incr capped
+      }
+    }
+  }
+  puts "cap_supply_vias: [$metal getName] capped on $capped $cut_layer_name arrays"
+}
+
 # Every stage leaves a database for the next and a DEF for the open tools
 proc save_stage {name} {
   write_db $::build_dir/$name.odb

@@ -27,6 +27,11 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
 
+# The deck counts M2 that ends 5 nm past a V1 as no end cap, and then wants
+# 30 nm between the corners of two V1 cuts (V1.S.3), which the router does
+# not know. A 6 nm cap puts a pin's V1 beside the grid under the 27 nm rule.
+cap_supply_vias V1 0.006
+
 # The grid also makes pins of the M1 rail ends that touch the east edge.
 # The top joins the cluster on M5 alone, so the supply pins keep only
 # their M5 shapes.
