@@ -255,6 +255,9 @@ if {$longest > $scan_chain_max_flops} {
   error "stitch: a chain of $longest flops, over $scan_chain_max_flops"
 }
 
+# The scan inputs have loads only now, so they get their input buffers here
+buffer_ports -inputs
+
 # Incremental placement: the latches go to legal sites, repair buffers the
 # long hops of the chains, and setup repair takes the scan loads off the
 # late outputs

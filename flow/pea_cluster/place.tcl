@@ -9,6 +9,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Input buffers: sign-off wants a buffer at each input that switches. The
+# test inputs are held by case analysis, so buffer_ports passes them over.
+buffer_ports -inputs
+
 # Repair: slew, load and fanout first (scan_en gets its buffer tree here), then setup
 estimate_parasitics -placement
 repair_design
