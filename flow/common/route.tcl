@@ -12,6 +12,12 @@ set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules -exact]
 
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
 
+# A route that stops with a few violations at the stack gaps can close on a
+# second call, which goes on from the wires of the first
+if {[detailed_route_num_drvs] > 0} {
+  detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+}
+
 # The kit's LEF has no antenna rules, so the check counts none; a rule
 # that a later kit brings is repaired with metal bridges
 set antennas [check_antennas -report_file $report_dir/antenna.rpt]
