@@ -32,4 +32,9 @@ close $file
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_stage
 report_clocks $report_dir/clock.txt
+
+# Limits as sign-off reads them, on the test inputs' nets too
+unset_case_analysis [get_ports $test_inputs]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/limits_test_inputs.txt
+
 save_stage final

@@ -19,7 +19,7 @@ report_worst_slack -min >> $report_dir/timing_routed.txt
 # Repair on the routes: wires that detour around the memory columns are
 # far longer than placement foresaw
 global_route -start_incremental
-repair_design
+repair_design_with_test_inputs -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -34,7 +34,13 @@ extract_parasitics {*}$extraction -for_timing
 report_checks -path_delay min_max -group_path_count 3 -format full_clock_expanded > $report_dir/timing_routed.txt
 report_worst_slack -max >> $report_dir/timing_routed.txt
 report_worst_slack -min >> $report_dir/timing_routed.txt
+
+# The case analysis on the test inputs is lifted for this repair too, so
+# that the scan enable tree meets the slew limit on its routed wires. No
+# constrained path starts at these inputs, and their nets only add coupling.
+unset_case_analysis [get_ports $test_inputs]
 repair_routed_timing -hold_margin $hold_margin -extract_args $extraction
+load_clocked_constraints
 
 extract_parasitics {*}$extraction -for_timing
 report_stage

@@ -67,6 +67,25 @@ proc load_clocked_constraints {} {
   set_wire_rc -clock -layer M5
 }
 
+# The functional constraints hold the test inputs at 0, and a net held
+# constant gets no wire estimate, so repair never saw that the scan_en tree
+# misses the slew limit at its 2,611 scan enables. Sign-off times slew
+# regardless of case analysis. This repair lifts the case analysis, then
+# reads the constraints again.
+set test_inputs {scan_en scan_mode}
+
+proc repair_design_with_test_inputs {estimate} {
+  unset_case_analysis [get_ports $::test_inputs]
+  estimate_parasitics $estimate
+  repair_design
+  if {[info exists ::clock_tree_built]} {
+    load_clocked_constraints
+  } else {
+    load_constraints
+  }
+  estimate_parasitics $estimate
+}
+
 # End caps on the grid's via arrays. The metal above each array is drawn
 # further along its direction, to the given length (um) past the outer cuts.
 proc cap_supply_vias {cut_layer_name length} {

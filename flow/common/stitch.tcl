@@ -259,11 +259,10 @@ if {$longest > $scan_chain_max_flops} {
 buffer_ports -inputs
 
 # Incremental placement: the latches go to legal sites, repair buffers the
-# long hops of the chains, and setup repair takes the scan loads off the
-# late outputs
+# long hops of the chains and builds the scan enable tree, and setup repair
+# takes the scan loads off the late outputs
 detailed_placement
-estimate_parasitics -placement
-repair_design
+repair_design_with_test_inputs -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -13,7 +13,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 # test inputs are held by case analysis, so buffer_ports passes them over.
 buffer_ports -inputs
 
-# Repair: slew, load and fanout first (scan_en gets its buffer tree here), then setup
+# Repair: slew, load and fanout first, then setup. The scan enable tree is
+# built after stitching, since the case analysis hides its net here.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
