@@ -208,3 +208,21 @@ estimate.
      -
      -
      - failed on utilization (48.9%)
+   * - `Sign-off fixes, 10 nm M2 caps on the grid's V1 <pea_cluster_signoff_fixes.rst>`_
+     - final
+     - -129.4
+     - -1,417
+     - -9.2
+     - 0 (4.5% over 100%)
+     - 21
+     - not kept
+     - not kept
+   * - `Sign-off fixes: scan enable tree, input buffers, 6 nm M2 caps <pea_cluster_signoff_fixes.rst>`_
+     - final
+     - +10.2
+     - 0
+     - +10.0
+     - 0 (3.9% over 100%)
+     - 0
+     - 2,712
+     - 19,336, 2,140 taps and 72,949 fill
