@@ -12,6 +12,12 @@ set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules -exact]
 
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
 
+# A route that stops with a few violations at the stack gaps can close on a
+# second call, which goes on from the wires of the first
+if {[detailed_route_num_drvs] > 0} {
+  detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+}
+
 # The kit's LEF has no antenna rules, so the check counts none; a rule
 # that a later kit brings is repaired with metal bridges
 set antennas [check_antennas -report_file $report_dir/antenna.rpt]
@@ -28,7 +34,13 @@ extract_parasitics {*}$extraction -for_timing
 report_checks -path_delay min_max -group_path_count 3 -format full_clock_expanded > $report_dir/timing_routed.txt
 report_worst_slack -max >> $report_dir/timing_routed.txt
 report_worst_slack -min >> $report_dir/timing_routed.txt
+
+# The case analysis on the test inputs is lifted for this repair too, so
+# that the scan enable tree meets the slew limit on its routed wires. No
+# constrained path starts at these inputs, and their nets only add coupling.
+unset_case_analysis [get_ports $test_inputs]
 repair_routed_timing -hold_margin $hold_margin -extract_args $extraction
+load_clocked_constraints
 
 extract_parasitics {*}$extraction -for_timing
 report_stage

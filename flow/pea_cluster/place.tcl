@@ -9,7 +9,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Repair: slew, load and fanout first (scan_en gets its buffer tree here), then setup
+# Input buffers: sign-off wants a buffer at each input that switches. The
+# test inputs are held by case analysis, so buffer_ports passes them over.
+buffer_ports -inputs
+
+# Repair: slew, load and fanout first, then setup. The scan enable tree is
+# built after stitching, since the case analysis hides its net here.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
