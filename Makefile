@@ -56,7 +56,11 @@ export MACRO_LEFS := $(foreach macro,$(MACROS_$(BLOCK)),$(LEF_DIR)/$(macro).lef)
 # Settings of a level that differ from the cluster's
 -include $(FLOW_DIR)/$(BLOCK)/$(BLOCK).mk
 
-RTL_FILES := $(sort $(wildcard rtl/*.v rtl/*.sv))
+# The cluster reads only its own modules, so that a change in the top's RTL
+# does not redo the hardened cluster.
+RTL_MODULES_pea_cluster := pea_cluster pea_pe pea_switch pea_slot_memory \
+  pea_context_memory pea_data_memory pea_clock_gate
+RTL_FILES := $(if $(RTL_MODULES_$(BLOCK)),$(sort $(foreach module,$(RTL_MODULES_$(BLOCK)),rtl/$(module).v)),$(sort $(wildcard rtl/*.v rtl/*.sv)))
 
 # Constraints by mode
 SDC_FUNC := constraints/$(BLOCK).func.sdc

@@ -35,7 +35,7 @@ $(addprefix scan-shift-,$(CHECK_LEVELS)): scan-shift-%:
 
 # Control outputs of the top known after reset, from an unknown start: on
 # the RTL and on the synthesized netlists
-RESET_RTL_FILES ?= $(RTL_FILES)
+RESET_RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 RESET_TOP_NETLIST ?= build/pea_top/synth.v
 RESET_BLOCK_NETLIST ?= build/pea_cluster/synth.v
 
