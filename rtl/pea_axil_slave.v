@@ -1,10 +1,12 @@
 // AXI4-Lite slave and register map on cfg_clk. The write and read channels
 // are independent and take one transfer at a time, and a write takes address
-// and data together when no response is waiting. Commands, load words and buffer pops
-// leave as one-cycle strobes next to fields that stay put until the core
-// has sampled them, and the core's stretched events set IRQ_STATUS.
+// and data together when no response is waiting and the core is ready.
+// Commands, load words and buffer pops leave as one-cycle strobes next to
+// fields that stay put until the core has sampled them, and the core's
+// stretched events set IRQ_STATUS.
 module pea_axil_slave (
     input  wire        clock,
+    input  wire        port_reset_n,
     input  wire        reset_n,
     input  wire        core_reset_n,
 
@@ -120,13 +122,15 @@ assign busy = running | offloading | load_strobe;
 assign ready = core_reset_n & core_ready;
 assign status = {28'd0, ready, offloading, running, busy};
 
-// ready outputs fall at once with the reset
+// The ready outputs fall at once with the port reset, which gates only the
+// pins. Inside, a transfer is taken on the registered readies, so that no
+// register sees the reset between clock edges.
 reg write_ready;
 reg read_ready;
 
-assign s_axil_awready = write_ready & reset_n;
-assign s_axil_wready = write_ready & reset_n;
-assign s_axil_arready = read_ready & reset_n;
+assign s_axil_awready = write_ready & port_reset_n;
+assign s_axil_wready = write_ready & port_reset_n;
+assign s_axil_arready = read_ready & port_reset_n;
 
 // write decode
 wire        write_accept;
@@ -141,7 +145,7 @@ wire        command_error;
 wire        command_good;
 wire        write_error;
 
-assign write_accept = s_axil_awvalid & s_axil_wvalid & s_axil_awready;
+assign write_accept = s_axil_awvalid & s_axil_wvalid & write_ready;
 assign write_word = s_axil_awaddr[15:2];
 assign write_mapped = write_word <= RUN_HOLDS;
 assign byte_mask = {{8{s_axil_wstrb[3]}}, {8{s_axil_wstrb[2]}}, {8{s_axil_wstrb[1]}}, {8{s_axil_wstrb[0]}}};
@@ -168,11 +172,13 @@ assign map_data = {s_axil_wdata[29:24], s_axil_wdata[21:16], s_axil_wdata[13:8],
 
 // The write readies rise together for one cycle once address and data are
 // both waiting and no response is, so that neither channel is taken alone.
+// They wait for the core to be ready, so that no write is taken while the
+// logic behind it is in reset.
 always @(posedge clock) begin
     if (!reset_n) begin
         write_ready <= 1'b0;
     end else begin
-        write_ready <= s_axil_awvalid & s_axil_wvalid & ~write_ready & ~s_axil_bvalid;
+        write_ready <= s_axil_awvalid & s_axil_wvalid & ~write_ready & ~s_axil_bvalid & ready;
     end
 end
 
@@ -302,7 +308,7 @@ end
 // read decode
 reg [31:0] read_value;
 
-assign read_accept = s_axil_arvalid & s_axil_arready;
+assign read_accept = s_axil_arvalid & read_ready;
 assign read_word = s_axil_araddr[15:2];
 assign read_pop = read_accept & (read_word == OFFLOAD_DATA) & offload_head_valid;
 

@@ -50,8 +50,10 @@ wire out_free;
 // The port's synchronizer drops the valid at once when the reset is
 // asserted. The spine reset reaches this end of the row some cycles later,
 // so until then the valid is held off by that reset as well.
+// The port reset gates only the pin. A beat popped inside while the pin is
+// held low would have been dropped by the spine reset anyway.
 assign m_axis_tvalid = out_valid & port_reset_n & reset_n;
-assign popped = m_axis_tvalid & m_axis_tready;
+assign popped = out_valid & reset_n & m_axis_tready;
 assign out_free = ~out_valid | popped;
 
 // storage behind it

@@ -31,9 +31,11 @@ reg         pin_valid;
 wire        accept;
 
 // As on the egress side, the ready stays off until the FIFO's own reset
-// has acted, whatever state it powered up in.
+// has acted, whatever state it powered up in. The port reset gates only the
+// pin, since it falls between clock edges. A beat taken inside in the cycle
+// it falls is dropped with the FIFO's contents when the spine reset arrives.
 assign s_axis_tready = ready & port_reset_n & reset_n;
-assign accept = s_axis_tvalid & s_axis_tready;
+assign accept = s_axis_tvalid & ready & reset_n;
 
 always @(posedge clock) begin
     pin_data <= s_axis_tdata;

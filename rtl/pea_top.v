@@ -52,37 +52,46 @@ module pea_top (
 localparam EGRESS_DEPTH = 31;
 
 // resets
+wire cfg_port_reset_n;
 wire cfg_reset_n;
 wire cfg_core_reset_n;
+wire core_port_reset_n;
 wire core_reset_n;
-wire east_reset_n;
+wire east_port_reset_n;
 
 pea_reset_sync u_cfg_reset_sync (
     .clock(cfg_clk),
     .async_reset_n(cfg_rst_n),
+    .port_reset_n(cfg_port_reset_n),
     .sync_reset_n(cfg_reset_n)
 );
 
+// The register side learns of a core reset from its own synchronizer and
+// holds writes back until the core is ready again.
 pea_reset_sync u_cfg_core_reset_sync (
     .clock(cfg_clk),
     .async_reset_n(core_rst_n),
+    .port_reset_n(),
     .sync_reset_n(cfg_core_reset_n)
 );
 
 pea_reset_sync u_core_reset_sync (
     .clock(core_clk),
     .async_reset_n(core_rst_n),
+    .port_reset_n(core_port_reset_n),
     .sync_reset_n(core_reset_n)
 );
 
 // A second core synchronizer sits at the east end and gates m_axis_tvalid
-// from beside its pin. Both only gate the stream handshakes, and the core
-// side's registers reset from the stretched spine reset at their end of the
-// spine, so that no unit leaves reset before the units that feed it.
+// from beside its pin. Both port copies only gate the stream handshakes, and
+// the core side's registers reset from the stretched spine reset at their
+// end of the spine, so that no unit leaves reset before the units that feed
+// it.
 pea_reset_sync u_east_reset_sync (
     .clock(core_clk),
     .async_reset_n(core_rst_n),
-    .sync_reset_n(east_reset_n)
+    .port_reset_n(east_port_reset_n),
+    .sync_reset_n()
 );
 
 // register side
@@ -113,6 +122,7 @@ wire [31:0] run_holds;
 
 pea_axil_slave u_axil_slave (
     .clock(cfg_clk),
+    .port_reset_n(cfg_port_reset_n),
     .reset_n(cfg_reset_n),
     .core_reset_n(cfg_core_reset_n),
     .s_axil_awaddr(s_axil_awaddr),
@@ -249,7 +259,7 @@ pea_slot_counter #(
 pea_ingress_fifo u_ingress_fifo (
     .clock(core_clk),
     .reset_n(reset_link[0]),
-    .port_reset_n(core_reset_n),
+    .port_reset_n(core_port_reset_n),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
@@ -876,7 +886,7 @@ pea_egress_fifo #(
 ) u_egress_fifo (
     .clock(core_clk),
     .reset_n(reset_link[8]),
-    .port_reset_n(east_reset_n),
+    .port_reset_n(east_port_reset_n),
     .push(egress_push),
     .push_data(collect_link[128*8 +: 128]),
     .push_last(egress_push_last),
