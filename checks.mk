@@ -90,8 +90,15 @@ $(addprefix chains-,$(CHECK_LEVELS)): chains-%:
 	  LOG_DIR=$(CHECKS_DIR)/logs/chains_$* -o build/$*/$(SCAN_STAGE).odb \
 	  || { grep -m1 -E '^(\[ERROR|Error)' $(CHECKS_DIR)/logs/chains_$*/check_chains.log; exit 1; }
 
+# Synchronizer outputs reach only handshake ports and plain delay stages
+TOP_RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+
+reset-fanout:
+	python3 checks/reset_fanout.py --top pea_top --blackbox pea_cluster \
+	  --work $(CHECKS_DIR)/reset_fanout $(TOP_RTL_FILES)
+
 # Every check in turn, one line each, with the full output in build/checks/logs
-CHECKS := $(addprefix scan-shift-,$(CHECK_LEVELS)) reset-x-rtl reset-x-netlist \
+CHECKS := $(addprefix scan-shift-,$(CHECK_LEVELS)) reset-x-rtl reset-x-netlist reset-fanout \
   $(addprefix slvt-share-,$(CHECK_LEVELS)) ir-sum $(addprefix floorplan-,$(CHECK_LEVELS)) \
   $(addprefix chains-,$(CHECK_LEVELS))
 
@@ -101,7 +108,7 @@ checks:
 	for check in $(CHECKS); do \
 	  log=$(CHECKS_DIR)/logs/$$check.log; \
 	  if $(MAKE) --no-print-directory $$check > $$log 2>&1; then \
-	    echo "pass $$check: $$(grep -E '^(pass |scan shift|reset: |check_)' $$log | tail -1 | sed 's/^pass //')"; \
+	    echo "pass $$check: $$(grep -E '^(pass |scan shift|reset: |reset fan-out: |check_)' $$log | tail -1 | sed 's/^pass //')"; \
 	  else \
 	    failed=$$((failed + 1)); \
 	    echo "FAIL $$check: $$(grep -m1 -E '^FAIL|^FATAL|^Error|^\[ERROR|error:' $$log || tail -n 1 $$log) ($$log)"; \
@@ -110,5 +117,5 @@ checks:
 	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
 	test $$failed -eq 0
 
-.PHONY: checks reset-x-rtl reset-x-netlist ir-sum $(addprefix scan-shift-,$(CHECK_LEVELS)) \
+.PHONY: checks reset-x-rtl reset-x-netlist reset-fanout ir-sum $(addprefix scan-shift-,$(CHECK_LEVELS)) \
   $(addprefix slvt-share-,$(CHECK_LEVELS)) $(addprefix floorplan-,$(CHECK_LEVELS)) $(addprefix chains-,$(CHECK_LEVELS))

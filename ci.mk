@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LEVELS := pea_cluster pea_top
 
-ci: tools-check ci-bench ci-flow ci-early
+ci: tools-check ci-bench reset-fanout ci-flow ci-early
 	@echo "ci: every check passed"
 
 # Function checks of each level, each into a folder of its own
