@@ -31,7 +31,7 @@ trim_lines global_route $groups $exchange {
 }
 
 # Repair on the routes
-repair_design
+repair_design_with_test_inputs -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

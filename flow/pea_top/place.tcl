@@ -146,6 +146,11 @@ foreach iterm $reset_pins {
 global_connect
 puts "place: $reset_port reaches [llength $reset_pins] pins of $reset_unit through $count repeaters on $long_wire_layers"
 
+# Input buffers: sign-off wants a buffer at each input that switches. The
+# test inputs are held by case analysis, so buffer_ports passes them over,
+# and the scan inputs get theirs once the chains are threaded.
+buffer_ports -inputs
+
 # Repair: slew, load and fanout first (scan_en gets its buffer tree here), then setup
 estimate_parasitics -placement
 repair_design

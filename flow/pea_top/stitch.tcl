@@ -323,11 +323,14 @@ if {$longest > $scan_chain_max_flops} {
   error "stitch: a chain of $longest flops, over $scan_chain_max_flops"
 }
 
-# Repair buffers the other long hops of the chains
+# The scan inputs have loads only now, so they get their input buffers here
+buffer_ports -inputs
+
+# Repair buffers the other long hops of the chains and builds the scan
+# enable tree
 global_connect
 detailed_placement
-estimate_parasitics -placement
-repair_design
+repair_design_with_test_inputs -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
