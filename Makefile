@@ -145,8 +145,13 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY := fake.*
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(FLOW_DIR)/common/merge_gds.py
-	MERGE_DEF=$(BUILD_DIR)/final.def MERGE_GDS=$@ klayout -zz -r $(FLOW_DIR)/common/merge_gds.py 2>&1 | tee $(LOG_DIR)/gds.log | grep -E 'merge_gds: (ERROR|wrote)'
+# A level with hardened blocks sets its own merge script and block layouts.
+GDS_MERGE_SCRIPT ?= $(FLOW_DIR)/common/merge_gds.py
+GDS_BLOCK_LAYOUTS ?=
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(GDS_MERGE_SCRIPT) $(GDS_BLOCK_LAYOUTS)
+	MERGE_DEF=$(BUILD_DIR)/final.def MERGE_GDS=$@ MERGE_BLOCK_GDS="$(GDS_BLOCK_LAYOUTS)" \
+	  klayout -zz -r $(GDS_MERGE_SCRIPT) 2>&1 | tee $(LOG_DIR)/gds.log | grep -E 'merge_gds: (ERROR|wrote|pea_cluster)'
 
 gds: $(BUILD_DIR)/final.gds
 

@@ -60,9 +60,12 @@ flat-timing: flat-timing-slow flat-timing-fast
 # GDS of the routed top with the cluster's GDS as its child, and its picture
 CLUSTER_GDS ?= $(CLUSTER_BUILD)/final.gds
 
-array-gds: $(BUILD_DIR)/final.odb $(FLOW_DIR)/pea_top/merge_gds.py | $(LOG_DIR)
-	MERGE_DEF=$(BUILD_DIR)/final.def MERGE_GDS=$(BUILD_DIR)/final.gds MERGE_BLOCK_GDS=$(CLUSTER_GDS) \
-	  klayout -zz -r $(FLOW_DIR)/pea_top/merge_gds.py 2>&1 | tee $(LOG_DIR)/gds.log | grep -E 'merge_gds: (ERROR|wrote|pea_cluster)'
+ifeq ($(BLOCK),pea_top)
+GDS_MERGE_SCRIPT := $(FLOW_DIR)/pea_top/merge_gds.py
+GDS_BLOCK_LAYOUTS := $(CLUSTER_GDS)
+endif
+
+array-gds: $(BUILD_DIR)/final.gds
 
 array-picture: array-gds
 	PICTURE=runs/pea_top_final.png PICTURE_GDS=$(BUILD_DIR)/final.gds PICTURE_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp \
