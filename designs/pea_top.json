@@ -60,7 +60,6 @@
       "+test=load_run_offload",
       "+test=transfer",
       "+test=ingress_half",
-      "+test=egress_stall",
       "+test=holds",
       "+test=core_reset",
       "+test=cfg_reset",

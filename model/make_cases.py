@@ -615,19 +615,22 @@ def case_transfer():
     return case
 
 
-def streaming_case(name, seed, takes, repeat, gap, stall, burst, length=8):
+def streaming_case(name, seed, takes, repeat, modes, length=8):
+    """The stream loop run once for each source and sink mode (gap, stall, burst)."""
     case = Case(name, seed)
     case.write(IRQ_STATUS, 0xF, comment="clear events")
     stream_maps(case)
     case.load_random_rows(range(4))
     setup = setup_program(case, 250)
     loop = stream_program(case, 0, length, takes)
-    case.mode(gap, stall, burst)
-    case.run(*setup)
-    outcome = case.start_run(loop[0], loop[1], repeat, last_every=5)
-    case.wait_run(outcome)
-    if gap or stall:
-        case.op(OP_READ_MIN, RUN_HOLDS, 1, comment="the run had hold items")
+    for index, (gap, stall, burst) in enumerate(modes):
+        case.mode(gap, stall, burst)
+        if index == 0:
+            case.run(*setup)
+        outcome = case.start_run(loop[0], loop[1], repeat, last_every=5)
+        case.wait_run(outcome)
+        if gap or stall:
+            case.op(OP_READ_MIN, RUN_HOLDS, 1, comment="the run had hold items")
     case.mode(0, 0, 1)
     case.offload(0, 1, 0, 16)
     case.offload(6, 3, 0, 16)
@@ -636,17 +639,12 @@ def streaming_case(name, seed, takes, repeat, gap, stall, burst, length=8):
 
 def case_ingress_half():
     """One ingress beat every two slots, with gaps in the source."""
-    return streaming_case("ingress_half", 31, lambda s: s % 2 == 0, 63, 60, 0, 6)
-
-
-def case_egress_stall():
-    """m_axis_tready stalls in mid-run, so the credit rule issues holds."""
-    return streaming_case("egress_stall", 37, lambda s: True, 63, 0, 30, 40)
+    return streaming_case("ingress_half", 31, lambda s: s % 2 == 0, 63, [(60, 0, 6)])
 
 
 def case_holds():
-    """Holds from both FIFOs in mid-run, with link, ingress and egress every slot."""
-    return streaming_case("holds", 41, lambda s: True, 63, 25, 20, 24)
+    """Holds from both FIFOs in mid-run, then long m_axis_tready stalls that the credit rule meets."""
+    return streaming_case("holds", 41, lambda s: True, 63, [(25, 20, 24), (0, 30, 40)])
 
 
 def case_core_reset():
@@ -990,9 +988,8 @@ def case_predicate_b0():
     return predicate_case("predicate_b0", "B0")
 
 
-CASES = [case_load_run_offload, case_transfer, case_ingress_half, case_egress_stall, case_holds,
-         case_core_reset, case_cfg_reset, case_registers, case_workload, case_predicate,
-         case_predicate_b0]
+CASES = [case_load_run_offload, case_transfer, case_ingress_half, case_holds, case_core_reset,
+         case_cfg_reset, case_registers, case_workload, case_predicate, case_predicate_b0]
 
 
 def main():
