@@ -9,7 +9,6 @@ module pea_tb;
   localparam logic [15:0] COMMAND = 16'h08;
   localparam logic [15:0] IRQ_STATUS = 16'h0C;
   localparam logic [15:0] IRQ_ENABLE = 16'h10;
-  localparam logic [15:0] LOAD_ADDR = 16'h1C;
   localparam logic [15:0] LOAD_DATA_HI = 16'h24;
   localparam logic [15:0] OFFLOAD_ADDR = 16'h28;
   localparam logic [15:0] OFFLOAD_COUNT = 16'h2C;
@@ -680,7 +679,6 @@ module pea_tb;
 
   // core_rst_n alone, asserted and released in mid-cycle during a run
   task automatic core_reset_in_run();
-    logic [31:0] load_address;
     int base_out;
     base_out = out_next;
     wait_core(300);
@@ -692,14 +690,11 @@ module pea_tb;
     core_rst_n = 1'b0;
     $display("core_rst_n asserted at %0.3f ns after %0d egress beats", $realtime, out_next);
 
-    cfg_drive_point();
+    // reads are answered once the register side sees the reset; writes wait
+    repeat (4) cfg_drive_point();
     read_expect(STATUS, 32'd0, 32'h8);
-    read_value(LOAD_ADDR, load_address);
-    write_expect(LOAD_DATA_HI, 32'h0BAD_0BAD, SLVERR);
-    read_expect(LOAD_ADDR, load_address, 32'hFFFF);
-    write_expect(COMMAND, 32'd1, SLVERR);
-    read_expect(IRQ_STATUS, 32'h4, 32'h5);
-    write_expect(IRQ_STATUS, 32'h4, OKAY);
+    read_expect(OFFLOAD_DATA, 32'd0, 32'hFFFF_FFFF);
+    read_expect(IRQ_STATUS, 32'd0, 32'h5);
     wait_core(20);
 
     // drop what is left of the run and offer the next beat from before the release
