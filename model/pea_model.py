@@ -20,6 +20,12 @@ WRITE_DISTANCE = 5
 PREDICATE_DISTANCE = 4
 DRAIN_ITEMS = 8
 
+# Egress path in array edges after a slot's own edge E0
+EGRESS_REGISTER_EDGES = 2
+TAP_EGRESS_EDGES = 1
+COLLECTOR_EDGES = 8
+EGRESS_ITEMS = EGRESS_REGISTER_EDGES + TAP_EGRESS_EDGES + COLLECTOR_EDGES
+
 SPACE_CONTEXT = 0
 SPACE_DATA = 1
 SPACE_SLOT_TABLE = 2
@@ -188,11 +194,26 @@ class RunResult:
 
     def __init__(self):
         self.egress = []
+        self.egress_positions = []
+        self.take_positions = []
         self.slots = 0
         self.beats_taken = 0
         self.ingress_last = False
         self.macs = [[0] * PES for _ in range(CLUSTERS)]
         self.memory_writes = set()
+
+    def beats_out(self, beats_sent):
+        """Egress beats in the FIFO once the counter holds for ingress beat beats_sent.
+
+        Every item of a run before that slot has been issued, and a slot's
+        beat leaves the array once EGRESS_ITEMS items that are not hold
+        items have followed it.  With every beat sent, the idle items after
+        the run bring all beats out.
+        """
+        if beats_sent >= len(self.take_positions):
+            return len(self.egress)
+        issued = self.take_positions[beats_sent]
+        return sum(1 for position in self.egress_positions if position + EGRESS_ITEMS < issued)
 
 
 class Array:
@@ -268,8 +289,8 @@ class Array:
         result = RunResult()
         beats = list(beats)
         slots = self.run_slots(start, end) * (repeat + 1)
-        for slot in slots:
-            self.step(slot, beats, result)
+        for position, slot in enumerate(slots):
+            self.step(slot, beats, result, position)
         for _ in range(DRAIN_ITEMS):
             self.step(None, beats, result)
         result.slots = len(slots)
@@ -301,7 +322,7 @@ class Array:
 
     # One item
 
-    def step(self, slot, beats, result):
+    def step(self, slot, beats, result, position=None):
         item = self.item
         self.item += 1
 
@@ -330,6 +351,7 @@ class Array:
                 raise ModelError("run needs more ingress beats than were given")
             data, last = beats[result.beats_taken]
             result.beats_taken += 1
+            result.take_positions.append(position)
             result.ingress_last = result.ingress_last or bool(last)
             for index, cluster in enumerate(self.clusters):
                 lane0, lane1 = self.ingress_map[index]
@@ -359,6 +381,7 @@ class Array:
             for lane in range(BEAT_LANES):
                 data |= (beat[lane] & 0xFFFF) << (16 * lane)
             result.egress.append((data, (entry >> 2) & 1))
+            result.egress_positions.append(position)
 
     def execute_cluster(self, index, cluster, slot, inputs, result, beat, beat_known):
         word = cluster.slot_table[slot]
