@@ -70,6 +70,8 @@ OP_MARK = 12
 OP_MODE = 13
 OP_IRQ = 14
 OP_READ_MIN = 15
+OP_FRAMES = 16
+OP_STALL = 17
 
 NO_CHECK = 0xFFFFFFFF
 
@@ -647,6 +649,59 @@ def case_holds():
     return streaming_case("holds", 41, lambda s: True, 63, [(25, 20, 24), (0, 30, 40)])
 
 
+def case_held_results():
+    """Results wait in the array while the source waits for them.
+
+    Slots 0 to 19 each take a beat and give one, lane 0 of every cluster
+    carrying its ingress lane 0; the slots after them take and give
+    nothing.  The source sends frames of 100 beats and waits for the 100
+    results of a frame before it sends the next.  Runs that end with each
+    frame complete every frame.  Then the loop runs with 0 to EGRESS_ITEMS
+    + 1 slots without a beat after every 20 with one: from EGRESS_ITEMS on
+    every frame completes, and below it the source stalls with the last
+    results of the frame in the array, as many as the model says, until it
+    sends the next frame anyway.
+    """
+    case = Case("held_results", 73)
+    rng = case.random
+    case.write(IRQ_STATUS, 0xF, comment="clear events")
+    case.set_maps([(rng.randrange(8), rng.randrange(8)) for _ in range(CLUSTERS)],
+                  [(cluster, cluster) for cluster in range(CLUSTERS)])
+
+    body = 20
+    frame = 100
+    quiet = 150
+    padding_limit = model.EGRESS_ITEMS + 1
+    for s in range(body + padding_limit):
+        gives = int(s < body)
+        for pe in range(PES):
+            word = context_word(OP_ADD, src_a=SOURCE_SWITCH, src_b=SOURCE_IMMEDIATE, imm=s) if gives and pe == 0 \
+                else context_word(OP_NOP)
+            case.load_context(s, pe, word)
+        case.load_slot_table(s, slot_word((SELECT_INGRESS0, 0, 0, 0), egress_select=(SELECT_INGRESS0, 0),
+                                          egress_valid=(gives, 0)))
+        case.load_issue(s, issue_entry(takes_beat=gives, gives_beat=gives, last=int(s == body - 1)))
+
+    # runs that end with the frame
+    case.op(OP_FRAMES, frame, frame, quiet, comment="frames of %d beats, %d results each" % (frame, frame))
+    for _ in range(2):
+        case.run(0, body - 1, frame // body - 1)
+
+    # a loop with a number of slots without a beat after the 20 with one
+    frames = 2
+    for padding in range(padding_limit + 1):
+        case.op(OP_FRAMES, frame, frame, quiet,
+                comment="frames of %d beats, %d slots without a beat in the loop" % (frame, padding))
+        outcome = case.start_run(0, body - 1 + padding, frames * frame // body - 1)
+        for sent in range(frame, frames * frame, frame):
+            out = outcome.beats_out(sent)
+            if out < sent:
+                case.op(OP_STALL, out, comment="stall with %d of %d results out" % (out, sent))
+        case.wait_run(outcome)
+    case.op(OP_FRAMES, 0, 0, 0, comment="no frames")
+    return case
+
+
 def case_core_reset():
     """core_rst_n alone in mid-run, then a load and a run from the kept SRAMs."""
     case = Case("core_reset", 43)
@@ -988,8 +1043,9 @@ def case_predicate_b0():
     return predicate_case("predicate_b0", "B0")
 
 
-CASES = [case_load_run_offload, case_transfer, case_ingress_half, case_holds, case_core_reset,
-         case_cfg_reset, case_registers, case_workload, case_predicate, case_predicate_b0]
+CASES = [case_load_run_offload, case_transfer, case_ingress_half, case_holds, case_held_results,
+         case_core_reset, case_cfg_reset, case_registers, case_workload, case_predicate,
+         case_predicate_b0]
 
 
 def main():

@@ -35,6 +35,8 @@ module pea_tb;
   localparam int OP_MODE = 13;
   localparam int OP_IRQ = 14;
   localparam int OP_READ_MIN = 15;
+  localparam int OP_FRAMES = 16;
+  localparam int OP_STALL = 17;
   localparam logic [31:0] NO_CHECK = 32'hFFFF_FFFF;
 
   localparam int SCRIPT_SIZE = 4096;
@@ -233,6 +235,30 @@ module pea_tb;
   logic source_jump = 1'b0;
   int source_jump_to = 0;
 
+  // Frames: the source sends frame_beats beats and then waits until
+  // frame_results egress beats for each frame sent have arrived. Waiting
+  // frame_quiet cycles with no egress beat is a stall, which fails unless
+  // the script expects it; the script then lets the next frame go.
+  int frame_beats = 0;
+  int frame_results = 0;
+  int frame_quiet = 0;
+  int frame_in_base = 0;
+  int frame_out_base = 0;
+  int frames_open = 0;
+  int frame_wait = 0;
+  int frame_last_out = 0;
+  logic frame_request = 1'b0;
+  int frame_request_beats = 0;
+  int frame_request_results = 0;
+  int frame_request_quiet = 0;
+  logic frame_stall_expected = 1'b0;
+  logic frame_stalled = 1'b0;
+  logic frame_release = 1'b0;
+
+  function automatic logic frame_allows();
+    return frame_beats == 0 || in_next - frame_in_base < frames_open * frame_beats;
+  endfunction
+
   always @(negedge core_clk) begin
     logic offering;
     if (in_fire) begin
@@ -242,6 +268,43 @@ module pea_tb;
     offering = s_axis_tvalid && !in_fire;
     in_fire = 1'b0;
     out_fire = 1'b0;
+
+    if (frame_request) begin
+      frame_beats = frame_request_beats;
+      frame_results = frame_request_results;
+      frame_quiet = frame_request_quiet;
+      frame_in_base = in_next;
+      frame_out_base = out_next;
+      frame_last_out = out_next;
+      frames_open = 1;
+      frame_wait = 0;
+      frame_stalled = 1'b0;
+      frame_request = 1'b0;
+    end
+    if (frame_release) begin
+      frames_open++;
+      frame_wait = 0;
+      frame_stalled = 1'b0;
+      frame_release = 1'b0;
+    end
+    if (frame_beats > 0 && !frame_stalled && in_next - frame_in_base == frames_open * frame_beats) begin
+      if (out_next - frame_out_base >= frames_open * frame_results) begin
+        frames_open++;
+        frame_wait = 0;
+      end else if (out_next != frame_last_out) begin
+        frame_wait = 0;
+      end else if (++frame_wait > frame_quiet) begin
+        if (frame_stall_expected) begin
+          frame_stalled = 1'b1;
+        end else begin
+          fail($sformatf("source waits for results: %0d of %0d egress beats of %0d frames after %0d quiet cycles",
+                         out_next - frame_out_base, frames_open * frame_results, frames_open, frame_quiet));
+          frames_open++;
+          frame_wait = 0;
+        end
+      end
+    end
+    frame_last_out = out_next;
 
     if (source_jump) begin
       in_next = source_jump_to;
@@ -255,7 +318,7 @@ module pea_tb;
       s_axis_tvalid = 1'b0;
       if (gap_left > 0) begin
         gap_left--;
-      end else if (in_next < in_avail) begin
+      end else if (in_next < in_avail && frame_allows()) begin
         if (gap_percent > 0 && random_below(100) < gap_percent) begin
           gap_left = random_below(burst_limit);
         end else begin
@@ -525,6 +588,57 @@ module pea_tb;
     read_expect(OFFLOAD_DATA, 32'd0, 32'hFFFF_FFFF);
   endtask
 
+  task automatic set_frames(input int beats, input int results, input int quiet);
+    frame_request_beats = beats;
+    frame_request_results = results;
+    frame_request_quiet = quiet;
+    frame_request = 1'b1;
+    wait_core(2);
+    cfg_drive_point();
+  endtask
+
+  // The source has stopped for results that stay in the array: exactly the
+  // expected egress beats are out, nothing more comes, and the slot counter
+  // issues hold items. The next frame then goes.
+  task automatic frame_stall(input int expected_out);
+    logic [31:0] first_holds;
+    logic [31:0] last_holds;
+    int count;
+    int out_seen;
+    frame_stall_expected = 1'b1;
+    count = 0;
+    while (!frame_stalled && count < 20000) begin
+      @(negedge core_clk);
+      count++;
+    end
+    expect_true(frame_stalled, $sformatf("no stall of the source after %0d ingress beats", in_next - frame_in_base));
+    if (frame_stalled) begin
+      out_seen = out_next;
+      cfg_drive_point();
+      read_value(RUN_HOLDS, first_holds);
+      wait_core(200);
+      cfg_drive_point();
+      read_value(RUN_HOLDS, last_holds);
+      read_expect(STATUS, 32'h3, 32'h3);
+      expect_true(out_next == out_seen, $sformatf("%0d egress beats came out after the stall was seen",
+                                                  out_next - out_seen));
+      expect_true(last_holds > first_holds, "the slot counter issues no hold items in the stall");
+      @(negedge core_clk);
+      #(sample_delay);
+      expect_true(m_axis_tvalid === 1'b0, "m_axis_tvalid high in the stall");
+      expect_true(out_next - frame_out_base == expected_out,
+                  $sformatf("stall after %0d ingress beats with %0d egress beats out, expected %0d",
+                            in_next - frame_in_base, out_next - frame_out_base, expected_out));
+      $display("stall after %0d ingress beats: %0d egress beats out, %0d in the array",
+               in_next - frame_in_base, out_next - frame_out_base,
+               frames_open * frame_results - (out_next - frame_out_base));
+    end
+    frame_stall_expected = 1'b0;
+    frame_release = 1'b1;
+    wait_core(2);
+    cfg_drive_point();
+  endtask
+
   task automatic run_script();
     int pc;
     int op;
@@ -593,6 +707,8 @@ module pea_tb;
           expect_true(cfg_irq === a[0], $sformatf("cfg_irq is %b, expected %b", cfg_irq, a[0]));
           cfg_drive_point();
         end
+        OP_FRAMES: set_frames(a, b, c);
+        OP_STALL: frame_stall(a);
         OP_READ_MIN: begin
           read_value(a[15:0], data);
           $display("register %h reads %0d (at least %0d expected)", a[15:0], data, b);
