@@ -61,6 +61,7 @@
       "+test=transfer",
       "+test=ingress_half",
       "+test=holds",
+      "+test=broadcast",
       "+test=held_results",
       "+test=core_reset",
       "+test=cfg_reset",

@@ -649,6 +649,68 @@ def case_holds():
     return streaming_case("holds", 41, lambda s: True, 63, [(25, 20, 24), (0, 30, 40)])
 
 
+def case_broadcast():
+    """Every cluster accumulates the same 300 ingress beats in a one-slot loop.
+
+    PE0 and PE1 sum ingress lanes 0 and 1, PE2 and PE3 their squares.  Each
+    pass gives a beat with lane 0 of every cluster, so that all clusters
+    must see one beat in one slot, and the sums read out afterwards show
+    that each cluster used beats 0 to 299 and no other.  The beat taken
+    before the loop has lanes far outside the loop's range.
+    """
+    case = Case("broadcast", 71)
+    case.write(IRQ_STATUS, 0xF, comment="clear events")
+    ingress = [((3 * cluster + 1) % 8, (5 * cluster + 2) % 8) for cluster in range(CLUSTERS)]
+    case.set_maps(ingress, [(cluster, cluster) for cluster in range(CLUSTERS)])
+
+    clear, loop, readout = 60, 61, 62
+    passes = 300
+    square_shift = 7
+    for pe in range(PES):
+        squares = pe >= 2
+        case.load_context(clear, pe, context_word(OP_MUL, src_a=SOURCE_IMMEDIATE, src_b=SOURCE_IMMEDIATE))
+        case.load_context(loop, pe, context_word(OP_MAC, src_a=SOURCE_SWITCH,
+                                                 src_b=SOURCE_SWITCH if squares else SOURCE_IMMEDIATE, imm=1))
+        case.load_context(readout, pe, context_word(OP_ACC, src_b=SOURCE_IMMEDIATE,
+                                                    imm=square_shift if squares else 0))
+        for slot in range(readout + 1, readout + 3 + PES):
+            case.load_context(slot, pe, context_word(OP_NOP))
+    case.load_slot_table(clear, slot_word())
+    case.load_issue(clear, issue_entry(takes_beat=1))
+    case.load_slot_table(loop, slot_word((SELECT_INGRESS0, SELECT_INGRESS1, SELECT_INGRESS0, SELECT_INGRESS1),
+                                         egress_select=(SELECT_INGRESS0, 0), egress_valid=(1, 0)))
+    case.load_issue(loop, issue_entry(takes_beat=1, gives_beat=1))
+    for slot in range(readout, readout + 3):
+        case.load_slot_table(slot, slot_word())
+        case.load_issue(slot, issue_entry())
+    for pe in range(PES):
+        slot = readout + 3 + pe
+        case.load_slot_table(slot, slot_word(egress_select=(pe, 0), egress_valid=(1, 0)))
+        case.load_issue(slot, issue_entry(gives_beat=1, last=int(pe == PES - 1)))
+
+    # once at full rate, once with gaps in the source and stalls in the sink
+    for gap, stall, burst in ((0, 0, 1), (30, 10, 6)):
+        case.mode(gap, stall, burst)
+        case.run(clear, clear, beat_range=(500, 999))
+        first = len(case.ingress)
+        outcome = case.run(loop, loop, passes - 1, beat_range=(-99, 99))
+        beats = [data for data, _ in case.ingress[first:first + passes]]
+        assert outcome.beats_taken == passes
+        readout_run = case.run(readout, readout + 2 + PES)
+
+        # the model's sums against the beats themselves
+        for cluster, lanes in enumerate(ingress):
+            values = [[model.signed(data >> (16 * lane), 16) for data in beats] for lane in lanes]
+            sums = [sum(values[0]), sum(values[1]),
+                    sum(value * value for value in values[0]) >> square_shift,
+                    sum(value * value for value in values[1]) >> square_shift]
+            for pe in range(PES):
+                data = readout_run.egress[pe][0]
+                assert model.signed(data >> (16 * cluster), 16) == sums[pe]
+    case.mode(0, 0, 1)
+    return case
+
+
 def case_held_results():
     """Results wait in the array while the source waits for them.
 
@@ -1043,9 +1105,9 @@ def case_predicate_b0():
     return predicate_case("predicate_b0", "B0")
 
 
-CASES = [case_load_run_offload, case_transfer, case_ingress_half, case_holds, case_held_results,
-         case_core_reset, case_cfg_reset, case_registers, case_workload, case_predicate,
-         case_predicate_b0]
+CASES = [case_load_run_offload, case_transfer, case_ingress_half, case_holds, case_broadcast,
+         case_held_results, case_core_reset, case_cfg_reset, case_registers, case_workload,
+         case_predicate, case_predicate_b0]
 
 
 def main():
