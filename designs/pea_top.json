@@ -65,6 +65,7 @@
       "+test=held_results",
       "+test=core_reset",
       "+test=cfg_reset",
+      "+test=reset_writes",
       "+test=registers",
       "+test=predicate",
       "+test=workload"

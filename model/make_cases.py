@@ -72,6 +72,7 @@ OP_IRQ = 14
 OP_READ_MIN = 15
 OP_FRAMES = 16
 OP_STALL = 17
+OP_OFFLOAD_EITHER = 18
 
 NO_CHECK = 0xFFFFFFFF
 
@@ -125,6 +126,13 @@ class Case:
 
     def load(self, space, word, data, cluster=None, pe=0):
         self.array.load(space, word, data, cluster, pe)
+        self.op(OP_LOAD_HI, self.prepare_load(space, word, data, cluster, pe))
+
+    def prepare_load(self, space, word, data, cluster=None, pe=0):
+        """Write LOAD_ADDR and LOAD_DATA_LO for a load; returns the LOAD_DATA_HI word.
+
+        The model is left as it is, for the caller to load.
+        """
         if self.noise:
             # fields that the load window ignores for this space
             if space == SPACE_ISSUE:
@@ -146,8 +154,8 @@ class Case:
         if low != self.load_low:
             self.write(LOAD_DATA_LO, low)
             self.load_low = low
-        self.op(OP_LOAD_HI, data >> 32)
         self.load_address = (address & ~0xFF) | ((address + 1) & 0xFF)
+        return (data >> 32) & 0xFFFFFFFF
 
     def load_context(self, slot, pe, word, cluster=None):
         self.load(SPACE_CONTEXT, slot, word, cluster, pe)
@@ -835,6 +843,91 @@ def case_cfg_reset():
     return case
 
 
+def case_reset_writes():
+    """Loads held back by a core reset, and a load crossing to the core at a cfg reset.
+
+    A LOAD_DATA_HI write offered while core_rst_n is low, or in the first
+    cycle after it rises, waits until STATUS.core_ready is 1 and then loads
+    its word; runs show the new words in clusters 3, 0 and 7.  Then
+    cfg_rst_n falls at eight points around a load write into a context word
+    of each cluster, and the word, run once, writes the result of the old or
+    the new word and nothing else.
+    """
+    case = Case("reset_writes", 67)
+    rng = case.random
+    case.write(IRQ_STATUS, 0xF, comment="clear events")
+    case.set_maps([(0, 0)] * CLUSTERS, [(cluster, cluster) for cluster in range(CLUSTERS)])
+
+    def doubling(value, **fields):
+        return context_word(OP_ADD, src_a=SOURCE_IMMEDIATE, src_b=SOURCE_IMMEDIATE, imm=value, **fields)
+
+    # slot 10 doubles an immediate in every PE; slots 13 to 16 give PE0 to PE3 of every cluster
+    first, last = 10, 16
+    for cluster in range(CLUSTERS):
+        for pe in range(PES):
+            case.load_context(first, pe, doubling(rng.randint(1, 4000)), cluster)
+    for slot in range(first + 1, last + 1):
+        for pe in range(PES):
+            case.load_context(slot, pe, context_word(OP_NOP))
+    for slot in range(first, first + 3):
+        case.load_slot_table(slot, slot_word())
+        case.load_issue(slot, issue_entry())
+    for pe in range(PES):
+        case.load_slot_table(first + 3 + pe, slot_word(egress_select=(pe, 0), egress_valid=(1, 0)))
+        case.load_issue(first + 3 + pe, issue_entry(gives_beat=1, last=int(pe == PES - 1)))
+    case.run(first, last)
+
+    # loads offered in a core reset (mark 1) and at its release (mark 2)
+    for number, cluster, pe in ((1, 3, 1), (2, 0, 2), (2, 7, 3)):
+        word = doubling(rng.randint(5000, 9000))
+        high = case.prepare_load(SPACE_CONTEXT, first, word, cluster, pe)
+        case.mark(number, high, comment="load to cluster %d PE %d %s the core reset"
+                  % (cluster, pe, "in" if number == 1 else "at the release of"))
+        case.array.load(SPACE_CONTEXT, first, word, cluster, pe)
+        case.array.core_reset()
+        case.poll(STATUS, STATUS_CORE_READY, STATUS_CORE_READY | STATUS_BUSY, comment="core ready, load sent")
+        case.read(LOAD_ADDR, case.load_address, comment="load address advanced once")
+        case.run(first, last)
+
+    # cfg_rst_n across a load: cluster c, PE c % 4, slot 40 writes its result to sample 100.
+    # Both results lie above every result register that slot 10 left, and no
+    # mix of the two words' halves gives either of them.
+    probe = 40
+    sample = 100
+    sentinel = 0x7A5A
+    for pe in range(PES):
+        case.load_context(probe, pe, context_word(OP_NOP))
+    case.load_slot_table(probe, slot_word())
+    case.load_issue(probe, issue_entry())
+    trials = []
+    for cluster, quarters in enumerate((-1, 1, 3, 4, 5, 7, 9, 13)):
+        pe = cluster % 4
+        while True:
+            old, new = rng.randint(0x2400, 0x3FFF), rng.randint(0x2400, 0x3FFF)
+            mixes = {old, new, (old & 0x7FF) | (new & ~0x7FF), (new & 0x7FF) | (old & ~0x7FF)}
+            if len({(2 * value) & 0x7FFF for value in mixes}) == 4 and 2 * old != sentinel and 2 * new != sentinel:
+                break
+        case.load_row(sample // 4, [sentinel, 0, 0, 0], pe, cluster)
+        case.load_context(probe, pe, doubling(old, dm_we=1, wr_addr=sample), cluster)
+        trials.append((cluster, pe, quarters, doubling(new, dm_we=1, wr_addr=sample)))
+    fresh = copy.deepcopy(case.array)
+    for cluster, pe, quarters, word in trials:
+        high = case.prepare_load(SPACE_CONTEXT, probe, word, cluster, pe)
+        case.mark(3, high, quarters, comment="cfg reset %d quarter periods after the load to cluster %d is taken"
+                  % (quarters, cluster))
+        fresh.load(SPACE_CONTEXT, probe, word, cluster, pe)
+        case.forget_registers()
+    case.read(LOAD_ADDR, 0, comment="registers reset")
+    case.run(probe, probe)
+    fresh.run(probe, probe, 0, [])
+    for cluster, pe, quarters, word in trials:
+        case.op(OP_OFFLOAD, sample | (pe << 12) | (cluster << 16), 1,
+                comment="offload cluster %d PE %d sample %d" % (cluster, pe, sample))
+        case.op(OP_OFFLOAD_EITHER, 1, len(case.offload_samples), comment="result of the old or the new word")
+        case.offload_samples += case.array.offload(cluster, pe, sample, 1) + fresh.offload(cluster, pe, sample, 1)
+    return case
+
+
 def case_registers():
     """Register map, strobes, SLVERR rules, interrupts and where requests meet."""
     case = Case("registers", 53)
@@ -1106,8 +1199,8 @@ def case_predicate_b0():
 
 
 CASES = [case_load_run_offload, case_transfer, case_ingress_half, case_holds, case_broadcast,
-         case_held_results, case_core_reset, case_cfg_reset, case_registers, case_workload,
-         case_predicate, case_predicate_b0]
+         case_held_results, case_core_reset, case_cfg_reset, case_reset_writes, case_registers,
+         case_workload, case_predicate, case_predicate_b0]
 
 
 def main():

@@ -37,6 +37,7 @@ module pea_tb;
   localparam int OP_READ_MIN = 15;
   localparam int OP_FRAMES = 16;
   localparam int OP_STALL = 17;
+  localparam int OP_OFFLOAD_EITHER = 18;
   localparam logic [31:0] NO_CHECK = 32'hFFFF_FFFF;
 
   localparam int SCRIPT_SIZE = 4096;
@@ -46,6 +47,7 @@ module pea_tb;
   // A load reaches its memory within this many core cycles of the write response
   localparam int LOAD_SETTLE = 20;
   localparam int POLL_LIMIT = 20000;
+  localparam int CORE_RESET_HOLD = 30;
   localparam longint WATCHDOG_CYCLES = 100000;
 
   // Clocks and resets
@@ -588,6 +590,39 @@ module pea_tb;
     read_expect(OFFLOAD_DATA, 32'd0, 32'hFFFF_FFFF);
   endtask
 
+  // offload words that may each be either of two samples, kept in pairs
+  task automatic offload_either(input int count, input int first);
+    logic [31:0] data;
+    logic [15:0] first_choice;
+    logic [15:0] second_choice;
+    int received;
+    int reads;
+    int seconds;
+    received = 0;
+    reads = 0;
+    seconds = 0;
+    while (received < count && reads < POLL_LIMIT) begin
+      read_value(OFFLOAD_DATA, data);
+      reads++;
+      if (data[31]) begin
+        first_choice = offload_samples[first + 2 * received];
+        second_choice = offload_samples[first + 2 * received + 1];
+        expect_true((data[15:0] === first_choice || data[15:0] === second_choice) && data[30:16] === 15'd0,
+                    $sformatf("offload word %0d is %h, expected %h or %h", received, data, first_choice, second_choice));
+        if (data[15:0] === second_choice && second_choice !== first_choice)
+          seconds++;
+        received++;
+      end else begin
+        expect_true(data === 32'd0, $sformatf("empty OFFLOAD_DATA read gave %h", data));
+      end
+    end
+    expect_true(received == count, $sformatf("%0d of %0d offload words arrived", received, count));
+    $display("offload: %0d of %0d words hold the second choice", seconds, received);
+    poll(IRQ_STATUS, 32'h2, 32'h2);
+    write_expect(IRQ_STATUS, 32'h2, OKAY);
+    read_expect(OFFLOAD_DATA, 32'd0, 32'hFFFF_FFFF);
+  endtask
+
   task automatic set_frames(input int beats, input int results, input int quiet);
     frame_request_beats = beats;
     frame_request_results = results;
@@ -709,6 +744,7 @@ module pea_tb;
         end
         OP_FRAMES: set_frames(a, b, c);
         OP_STALL: frame_stall(a);
+        OP_OFFLOAD_EITHER: offload_either(a, b);
         OP_READ_MIN: begin
           read_value(a[15:0], data);
           $display("register %h reads %0d (at least %0d expected)", a[15:0], data, b);
@@ -789,6 +825,12 @@ module pea_tb;
       write_channel_rules();
     else if (test_name == "workload" && number == 1)
       measure_workload(a, b);
+    else if (test_name == "reset_writes" && number == 1)
+      load_in_core_reset(a, 1'b0);
+    else if (test_name == "reset_writes" && number == 2)
+      load_in_core_reset(a, 1'b1);
+    else if (test_name == "reset_writes" && number == 3)
+      load_across_cfg_reset(a, int'(signed'(b)));
     else
       fail($sformatf("no action for mark %0d", number));
   endtask
@@ -923,6 +965,161 @@ module pea_tb;
                                                    b_count - b_before));
     expect_true(r_count == r_before + 1, $sformatf("%0d read responses after the cfg reset, expected 1",
                                                    r_count - r_before));
+  endtask
+
+  // Release of core_rst_n and the first cycle after it with s_axis_tready high
+  longint core_release_cycle = 0;
+  longint tready_rise_cycle = 0;
+
+  always @(posedge core_rst_n) begin
+    core_release_cycle = core_cycle;
+    tready_rise_cycle = 0;
+  end
+
+  always @(negedge core_clk) begin
+    #(sample_delay);
+    if (core_rst_n && tready_rise_cycle == 0 && s_axis_tready === 1'b1)
+      tready_rise_cycle = core_cycle;
+  end
+
+  // A LOAD_DATA_HI write offered while core_rst_n is held low, or in the
+  // first cycle after it rises, with STATUS read back to back meanwhile.
+  // The write must wait until core_ready is 1 and then be taken at once:
+  // a STATUS read taken a cfg_clk cycle before the write or later reads
+  // core_ready 1, and every earlier one reads 0.
+  task automatic load_in_core_reset(input logic [31:0] high, input logic at_release);
+    longint write_cycle;
+    longint read_cycle;
+    longint ready_reads [$];
+    longint waiting_reads [$];
+    logic write_done;
+    logic response_done;
+    logic read_taken;
+    int count;
+
+    @(negedge core_clk);
+    #(sample_delay / 2.0);
+    core_rst_n = 1'b0;
+    repeat (4) cfg_drive_point();
+    read_expect(STATUS, 32'd0, 32'h8);
+    read_expect(OFFLOAD_DATA, 32'd0, 32'hFFFF_FFFF);
+
+    s_axil_awaddr = LOAD_DATA_HI;
+    s_axil_wdata = high;
+    s_axil_wstrb = 4'hF;
+    s_axil_araddr = STATUS;
+    s_axil_awvalid = !at_release;
+    s_axil_wvalid = !at_release;
+    s_axil_arvalid = 1'b1;
+    write_done = 1'b0;
+    response_done = 1'b0;
+    read_taken = 1'b0;
+    write_cycle = 0;
+    read_cycle = 0;
+    count = 0;
+    while (!(response_done && ready_reads.size() >= 2) && count < 400) begin
+      cfg_sample_point();
+      if (!core_rst_n)
+        expect_true(s_axil_awready === 1'b0 && s_axil_wready === 1'b0,
+                    "awready or wready high while core_rst_n is asserted");
+      if (s_axil_awvalid && (s_axil_awready || s_axil_wready)) begin
+        write_done = 1'b1;
+        write_cycle = core_cycle;
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        response_done = 1'b1;
+        expect_true(s_axil_bresp === OKAY, $sformatf("load held through the core reset answered %0d", s_axil_bresp));
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        read_taken = 1'b1;
+        read_cycle = core_cycle;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        expect_true(s_axil_rresp === OKAY, "STATUS read in the core reset not answered OKAY");
+        if (s_axil_rdata[3])
+          ready_reads.push_back(read_cycle);
+        else
+          waiting_reads.push_back(read_cycle);
+        read_taken = 1'b0;
+      end
+      cfg_drive_point();
+      if (write_done) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end
+      s_axil_arvalid = !read_taken;
+      count++;
+      if (count == CORE_RESET_HOLD) begin
+        #(sample_delay / 2.0);
+        core_rst_n = 1'b1;
+        s_axil_awvalid = !write_done;
+        s_axil_wvalid = !write_done;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    repeat (2) cfg_drive_point();
+
+    expect_true(write_done && response_done, "load held through the core reset not completed");
+    if (waiting_reads.size() == 0) begin
+      fail("no STATUS read with core_ready 0");
+      return;
+    end
+    foreach (waiting_reads[i])
+      expect_true(waiting_reads[i] < write_cycle - 2,
+                  $sformatf("STATUS read %0d core cycles before the write was taken reads core_ready 0",
+                            write_cycle - waiting_reads[i]));
+    foreach (ready_reads[i])
+      expect_true(ready_reads[i] >= write_cycle - 2,
+                  $sformatf("STATUS reads core_ready 1 %0d core cycles before the write was taken",
+                            write_cycle - ready_reads[i]));
+    $display("core reset release to s_axis_tready %0d, to the last STATUS read of core_ready 0 %0d, to the write %0d core cycles",
+             tready_rise_cycle - core_release_cycle, waiting_reads[$] - core_release_cycle,
+             write_cycle - core_release_cycle);
+  endtask
+
+  // cfg_rst_n asserted between cfg_clk edges, a number of quarter core
+  // periods after the edge at which a LOAD_DATA_HI write is taken; at -1
+  // it falls in the cycle in which awready is high, so that the pins take
+  // nothing. The load reaches the core whole or not at all, as the offload
+  // of its result shows later.
+  task automatic load_across_cfg_reset(input logic [31:0] high, input int quarters);
+    logic taken;
+    int count;
+    s_axil_awaddr = LOAD_DATA_HI;
+    s_axil_wdata = high;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    taken = 1'b0;
+    count = 0;
+    while (!taken && count < 100) begin
+      cfg_sample_point();
+      taken = s_axil_awready && s_axil_wready;
+      if (!taken)
+        cfg_drive_point();
+      count++;
+    end
+    expect_true(taken, "load write before the cfg reset not taken");
+
+    // from the sample point, the cfg_clk edge is half a core period less the sample delay away
+    #(period_ns / 2.0 - sample_delay + quarters * period_ns / 4.0);
+    cfg_rst_n = 1'b0;
+    if (quarters < 0) begin
+      #(period_ns / 8.0);
+      expect_true(s_axil_awready === 1'b0 && s_axil_wready === 1'b0,
+                  "awready or wready still high after cfg_rst_n fell");
+    end
+    $display("cfg_rst_n asserted %0d quarter core periods after the edge that takes the load", quarters);
+    cfg_drive_point();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    repeat (8) cfg_drive_point();
+    do @(negedge core_clk); while (cfg_clk !== 1'b0);
+    #(sample_delay / 2.0);
+    cfg_rst_n = 1'b1;
+    repeat (10) cfg_drive_point();
   endtask
 
   // with no run, the ingress FIFO takes four beats and then drops tready
