@@ -335,17 +335,18 @@ always @(*) begin
     endcase
 end
 
-// read response
+// read response. The read ready rises only once the registers have left
+// reset, two edges after the port copy releases the pin.
 always @(posedge clock) begin
     if (!reset_n) begin
         s_axil_rvalid <= 1'b0;
         s_axil_rresp <= OKAY;
-        read_ready <= 1'b1;
+        read_ready <= 1'b0;
     end else if (read_accept) begin
         s_axil_rvalid <= 1'b1;
         s_axil_rresp <= (read_word <= RUN_HOLDS) ? OKAY : SLVERR;
         read_ready <= 1'b0;
-    end else if (s_axil_rready) begin
+    end else if (s_axil_rready | ~s_axil_rvalid) begin
         s_axil_rvalid <= 1'b0;
         read_ready <= 1'b1;
     end
