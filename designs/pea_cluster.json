@@ -49,10 +49,12 @@
       "+test=load_run_offload",
       "+test=transfer",
       "+test=ingress_half",
-      "+test=egress_stall",
       "+test=holds",
+      "+test=broadcast",
+      "+test=held_results",
       "+test=core_reset",
       "+test=cfg_reset",
+      "+test=reset_writes",
       "+test=registers",
       "+test=predicate",
       "+test=workload"

@@ -56,8 +56,9 @@ and says whether that test exists yet.
        most one beat a slot, and the FIFO is sized from the credit loop
        (24 beats).
      - Bench runs ``+test=workload`` (``FIGURE mac_per_pe_cycle`` 1.0
-       with an egress beat every slot) and ``+test=egress_stall``
-       (3,976 hold items from ``m_axis_tready`` stalls).
+       with an egress beat every slot) and ``+test=holds``, which
+       includes the long run with ``m_axis_tready`` stalls (4,330 hold
+       items).
      - passes
    * - R4
      - An equalization loop that takes one beat every two slots loses
@@ -162,3 +163,79 @@ and says whether that test exists yet.
        reset holds a ready or valid off.
      - passes
 
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found four more
+cases. Each was tried on the design as it stood, with the test or check
+named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 25 27 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R13
+     - The plan equalizes only the slot items. An ingress beat piped down
+       the spine would reach cluster 7 several slots after cluster 0, so
+       a one-slot loop would start on stale values in the far clusters
+       and lose the last beats to the drain; egress lanes would have the
+       mirrored skew.
+     - high
+     - Already in the design: a beat travels with its slot item through
+       the taps' equalizing registers, so every cluster takes it in the
+       same slot, and each tap delays its egress lanes by its index so
+       that the lanes of one slot meet in one beat.
+     - Bench run ``+test=broadcast``: all eight clusters accumulate the
+       same 300 beats in a one-slot loop, at full rate and with source
+       gaps and sink stalls, and send their lanes in one beat each pass.
+     - passes
+   * - R14
+     - The synchronizer's output fell as soon as the reset port fell and
+       also drove the synchronous resets of ordinary registers. A
+       ``cfg_rst_n`` just before a ``cfg_clk`` edge could clear part of a
+       load word while its strobe crossed to ``core_clk``; neither RTL
+       simulation nor timing shows it.
+     - high
+     - Registers reset from a copy two plain stages behind the
+       synchronizer, which changes only on a clock edge; the direct stage
+       only gates handshake outputs, and the slave takes transfers on its
+       registered readies.
+     - ``make reset-fanout``, which fails on the earlier RTL with 41
+       register pins reached between edges, and bench run
+       ``+test=reset_writes``, which asserts ``cfg_rst_n`` at eight points
+       around a load's crossing and finds the word whole each time.
+     - fixed, passes
+   * - R15
+     - AXI4-Lite writes were accepted, with SLVERR, while the core was in
+       reset, and the requirements let no port accept a transfer while
+       the logic behind it is in reset.
+     - medium
+     - ``awready`` and ``wready`` wait for ``STATUS.core_ready``, which
+       rises only after every cluster has left reset; reads are answered
+       by the register side throughout.
+     - Bench runs ``+test=reset_writes`` (a load held through a core
+       reset, and loads to clusters 0 and 7 offered in the first cycle
+       after it, each then run) and ``+test=core_reset``.
+     - fixed, passes
+   * - R16
+     - Hold items freeze the array's egress path too. A source that sends
+       a frame and waits for all its results before the next would wait
+       forever for the last results, which need further items to leave.
+     - high
+     - The specification states that a slot's egress beat needs 11
+       further items that are not hold items, and that a program whose
+       source waits for results must end the run or follow the last such
+       slot with at least 11 slots that take no beat. The model follows
+       each beat through the item stream.
+     - Bench run ``+test=held_results``: frames of 100 beats complete
+       with 11 or 12 slots that take no beat; with 0 to 10, the source
+       stalls with exactly the model's 11 - P beats still in the array,
+       and the run completes when the next frame comes.
+     - settled in the specification, passes
