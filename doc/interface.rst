@@ -372,8 +372,8 @@ A write to COMMAND or LOAD_DATA_HI acts whatever the strobes.
      - 0
      - 0 ``busy`` (run, offload or load in progress), 1 ``running``,
        2 ``offloading``, 3 ``core_ready`` (the core reset and the
-       clusters' reset stretch are over, about 34 ``core_clk`` cycles after
-       ``core_rst_n`` rises)
+       clusters' reset stretch are over, 33 to 37 ``core_clk`` cycles after
+       ``core_rst_n`` rises as the clocks' phases fall; writes wait for it)
    * - 0x08
      - COMMAND
      - WO
@@ -510,12 +510,20 @@ Where requests meet
        cycle, the cycle after both are valid with no response waiting
    * - Write and read requests waiting in the same cycle
      - both are accepted; the channels are independent
-   * - LOAD_DATA_HI write while STATUS.busy, or while the core reset is
-       asserted or ``STATUS.core_ready`` is 0
+   * - Any write while the core reset is asserted or ``STATUS.core_ready``
+       is 0
+     - ``awready`` and ``wready`` stay low and the write waits; it is taken
+       once ``core_ready`` is 1 and then carried out as usual
+   * - Read while the core reset is asserted or ``STATUS.core_ready`` is 0
+     - answered; STATUS reads ``core_ready`` 0, OFFLOAD_DATA reads with
+       the valid bit clear and pops nothing
+   * - LOAD_DATA_HI write while STATUS.busy, or taken in the cycle in
+       which ``core_ready`` falls
      - SLVERR, the word is not loaded, LOAD_ADDR is not advanced, and
        ``IRQ_STATUS.error`` is set
    * - COMMAND write while STATUS.busy (a command while another runs,
-       offload during a run) or while ``core_ready`` is 0
+       offload during a run), or taken in the cycle in which
+       ``core_ready`` falls
      - SLVERR, no effect on the command in progress, ``IRQ_STATUS.error``
        is set
    * - Register writes other than LOAD_DATA_HI and COMMAND during a run
@@ -533,12 +541,25 @@ Where requests meet
      - the read returns the row as it was before the write
    * - ``core_rst_n`` asserted in mid-transfer
      - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once; a beat is
-       neither taken nor given in that cycle; the run or offload is
-       dropped, and the FIFOs empty
+       neither taken nor given at the pins in that cycle; the run or
+       offload is dropped, and the FIFOs empty; a write taken by the
+       register side up to three ``cfg_clk`` cycles after the reset falls,
+       before the register side sees it, is lost with them
    * - ``cfg_rst_n`` asserted in mid-transfer
      - ``awready``, ``wready`` and ``arready`` fall at once; no
-       transfer is accepted; the registers take their reset values
+       transfer is accepted at the pins; the registers take their reset
+       values two ``cfg_clk`` cycles later; a write that was waiting with
+       its ready high in the cycle in which the reset falls may still be
+       carried out, whole
    * - A transfer offered in the first cycle after a reset port rises
-     - held by the source until the ready output rises, which happens at
-       the second rising edge of the domain's clock after the port rises
-       (the synchronizer's release) or later; it is then accepted once
+     - held by the source until the ready output rises; it is then
+       accepted once. After ``cfg_rst_n``, ``arready`` rises at the fifth
+       rising edge of ``cfg_clk`` (two synchronizer stages, two stages of
+       the registers' copy and the ready register), and ``awready`` and
+       ``wready`` then rise for a waiting write once ``core_ready`` is 1.
+       After ``core_rst_n``, ``s_axis_tready`` rises 22 ``core_clk``
+       cycles after the port, and writes wait for ``core_ready``
+   * - OFFLOAD_DATA read waiting with ``arready`` high in the cycle in
+       which ``cfg_rst_n`` falls
+     - the read may be taken inside and pop its word, although the pin
+       shows no handshake; the host, in reset too, never sees that word

@@ -484,7 +484,17 @@ Run
 RUN takes a start slot, an end slot and a repeat count ``R``. The counter
 issues the slots from start to end, counting up modulo 256, ``R + 1``
 times, with hold items where the credit rules require them, and then idle
-items. The run is complete when the last slot has left the pipelines of
+items. A hold item stops the clusters and the spine's egress stages as well, so
+the results of slots already issued wait in the array until further slots
+or idle items follow them. A slot's egress beat reaches the egress FIFO
+only after 11 further items that are not hold items. Where the source of
+ingress beats waits for results before it sends more, the run must end
+after the last slot whose result the source waits for, or that slot must
+be followed by at least 11 slots that take no ingress beat. Otherwise the
+counter issues hold items for the missing beat, the results stay in the
+array, and the source and the array wait for each other.
+
+The run is complete when the last slot has left the pipelines of
 every cluster (``st_active`` low everywhere), every egress beat of the run
 is in the egress FIFO, and at least 33 cycles have passed since the last slot was issued; ``IRQ_STATUS.run_done`` is then set.
 ``RUN_SLOTS`` and ``RUN_HOLDS`` count the slots and hold items of the
@@ -557,11 +567,13 @@ asynchronous reset.
        stops with no completion event; FIFO contents and offload words are
        dropped. ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. SRAM
        contents and the issue table are kept. The AXI4-Lite side goes on:
-       ``STATUS.core_ready`` reads 0, and commands and load writes get
-       SLVERR until ``STATUS.core_ready`` reads 1. Every unit of the top
-       leaves reset with the clusters, from the stretched spine reset, so no
-       stale push, credit or chain word gets in after a short reset;
-       ``s_axis_tready`` rises about 19 cycles after ``core_rst_n`` rises.
+       reads are answered and ``STATUS.core_ready`` reads 0, but the write
+       channel holds ``awready`` and ``wready`` low until
+       ``STATUS.core_ready`` reads 1, so no write is taken while the core
+       is in reset. Every unit of the top leaves reset with the clusters,
+       from the stretched spine reset, so no stale push, credit or chain
+       word gets in after a short reset; ``s_axis_tready`` rises 22 cycles
+       after ``core_rst_n`` rises.
    * - ``cfg_rst_n`` alone
      - Resets the AXI4-Lite slave and every register in the map to its
        reset value. ``awready``, ``wready`` and ``arready`` fall at once.
@@ -577,6 +589,26 @@ not reset and are unknown until a slot writes them.
 A cluster's ``rst_n`` comes from its tap, registered, and is held for 16
 cycles after the core reset releases, longer than the pipeline is deep. The
 clock gate is open during reset so that every register sees the reset.
+``STATUS.core_ready`` rises 15 cycles after the spine reset releases, once
+the release has passed all eight taps and the clusters' own reset
+registers, so a write taken in the first cycle that ``awready`` allows
+after a core reset finds every cluster out of reset.
+
+Each synchronizer gives two copies of its reset. Its second stage falls as
+soon as the port falls, between clock edges, and it only gates the
+handshake outputs (``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` for ``cfg_rst_n``, ``s_axis_tready`` and
+``m_axis_tvalid`` for ``core_rst_n``). The registers reset from a copy two
+plain register stages later, which changes only on a clock edge, so
+registers enter reset two cycles of their clock after the port falls. Fed
+from the second stage directly, a register could catch a reset that falls
+just before its edge with some bits cleared and others not: a load word on
+the ``cfg_clk`` side could be half cleared while its strobe still crossed
+to ``core_clk``, and neither RTL simulation nor static timing would show
+it. A write that the register side has taken in the few cycles before it
+sees a core reset is lost with the rest of the traffic in flight, and one
+taken in the cycle in which ``cfg_rst_n`` falls, while ``awready`` already
+reads low at the pin, may still be carried out whole.
 
 Clocks
 ------
