@@ -36,7 +36,8 @@ every output launched on the rising edge of the clock named for it.
      - in
      - async
      - west
-     - reset of the ``core_clk`` domain, asserted asynchronously
+     - reset of the ``core_clk`` domain, asserted asynchronously, held
+       low for at least 16 ``core_clk`` cycles
    * - ``cfg_rst_n``
      - 1
      - in

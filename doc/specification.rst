@@ -589,7 +589,11 @@ not reset and are unknown until a slot writes them.
 A cluster's ``rst_n`` comes from its tap, registered, and is held for 16
 cycles after the core reset releases, longer than the pipeline is deep. The
 clock gate is open during reset so that every register sees the reset.
-``STATUS.core_ready`` rises 15 cycles after the spine reset releases, once
+``core_rst_n`` must be held low for at least 16 cycles. The spine reset
+reaches the egress FIFO 12 edges after the port falls, and the east
+synchronizer releases ``m_axis_tvalid`` two edges after the port rises, so
+a shorter pulse could show a beat that the FIFO held from before the reset
+or from power-up. ``STATUS.core_ready`` rises 15 cycles after the spine reset releases, once
 the release has passed all eight taps and the clusters' own reset
 registers, so a write taken in the first cycle that ``awready`` allows
 after a core reset finds every cluster out of reset.

@@ -48,6 +48,7 @@ module pea_tb;
   localparam int LOAD_SETTLE = 20;
   localparam int POLL_LIMIT = 20000;
   localparam int CORE_RESET_HOLD = 30;
+  localparam int RESET_PULSE = 16;
   localparam longint WATCHDOG_CYCLES = 100000;
 
   // Clocks and resets
@@ -1305,7 +1306,7 @@ module pea_tb;
     $readmemh({"tests/cases/", test_name, ".egress.hex"}, egress_beats);
     $readmemh({"tests/cases/", test_name, ".offload.hex"}, offload_samples);
 
-    repeat (8) @(negedge core_clk);
+    repeat (RESET_PULSE) @(negedge core_clk);
     #(sample_delay / 2.0);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
