@@ -84,6 +84,17 @@ proc centre {box} {
 
 set dbu [$block getDbUnitsPerMicron]
 set leaves [dict create]
+
+# Centres of the ground straps on the top layer of the block's grid
+set ground_straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach sbox [$swire getWires] {
+    if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $memory_clock_strap_layer} {
+      lappend ground_straps [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+    }
+  }
+}
+set ground_straps [lsort -integer -unique $ground_straps]
 foreach entry $memory_clocks {
   lassign $entry iterm root
   if {![dict exists $leaves $root]} {
@@ -114,10 +125,25 @@ foreach entry $memory_clocks {
   }
   $iterm connect $feed
 
-  # In front of the pin, past the memory's halo
+  # In front of the pin, past the memory's halo, and on the first ground
+  # strap towards the logic. The buffer is the largest load on its rails,
+  # which end at the halo; beside the halo, 3.8 um of M1 rail from the
+  # nearest strap, it made the cluster's worst static drop (1.13% on VSS).
   set memory_box [[$iterm getInst] getBBox]
   set reach [expr {round(($macro_halo + 0.5) * $dbu)}]
-  set x [expr {$pin_x < ([$memory_box xMin] + [$memory_box xMax]) / 2 ? [$memory_box xMin] - $reach : [$memory_box xMax] + $reach}]
+  if {$pin_x < ([$memory_box xMin] + [$memory_box xMax]) / 2} {
+    set x [expr {[$memory_box xMin] - $reach}]
+    set straps [lmap strap $ground_straps {expr {$strap <= $x ? $strap : [continue]}}]
+    if {[llength $straps] > 0} {
+      set x [lindex $straps end]
+    }
+  } else {
+    set x [expr {[$memory_box xMax] + $reach}]
+    set straps [lmap strap $ground_straps {expr {$strap >= $x ? $strap : [continue]}}]
+    if {[llength $straps] > 0} {
+      set x [lindex $straps 0]
+    }
+  }
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set buffer [insert_buffer -buffer_cell $cts_memory_buffer -load_pins [get_pins $pin_name] \
     -location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
