@@ -45,4 +45,8 @@ add_pdn_connect -grid clusters -layers {M7 M8}
 
 pdngen
 
+# End caps on the rails' V1 arrays, as in the cluster: without them the deck
+# wants 30 nm between the corners of a pin's V1 and the grid's (V1.S.3).
+cap_supply_vias V1 0.006
+
 save_stage pdn
