@@ -8,7 +8,6 @@ module pea_axil_slave (
     input  wire        clock,
     input  wire        port_reset_n,
     input  wire        reset_n,
-    input  wire        core_reset_n,
 
     // AXI4-Lite
     input  wire [15:0] s_axil_awaddr,
@@ -119,7 +118,7 @@ wire [31:0] status;
 assign running = run_strobe | core_running;
 assign offloading = offload_strobe | core_offloading;
 assign busy = running | offloading | load_strobe;
-assign ready = core_reset_n & core_ready;
+assign ready = core_ready;
 assign status = {28'd0, ready, offloading, running, busy};
 
 // The ready outputs fall at once with the port reset, which gates only the

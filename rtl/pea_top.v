@@ -54,7 +54,6 @@ localparam EGRESS_DEPTH = 31;
 // resets
 wire cfg_port_reset_n;
 wire cfg_reset_n;
-wire cfg_core_reset_n;
 wire core_port_reset_n;
 wire core_reset_n;
 wire east_port_reset_n;
@@ -64,15 +63,6 @@ pea_reset_sync u_cfg_reset_sync (
     .async_reset_n(cfg_rst_n),
     .port_reset_n(cfg_port_reset_n),
     .sync_reset_n(cfg_reset_n)
-);
-
-// The register side learns of a core reset from its own synchronizer and
-// holds writes back until the core is ready again.
-pea_reset_sync u_cfg_core_reset_sync (
-    .clock(cfg_clk),
-    .async_reset_n(core_rst_n),
-    .port_reset_n(),
-    .sync_reset_n(cfg_core_reset_n)
 );
 
 pea_reset_sync u_core_reset_sync (
@@ -124,7 +114,6 @@ pea_axil_slave u_axil_slave (
     .clock(cfg_clk),
     .port_reset_n(cfg_port_reset_n),
     .reset_n(cfg_reset_n),
-    .core_reset_n(cfg_core_reset_n),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
