@@ -8,10 +8,11 @@ localparam int RESET_CYCLES = 16;
 localparam int CORE_RELEASE_DELAY = 8;
 localparam int IDLE_CYCLES = 400;
 
-// Both resets are low from time 0. The synchronizers clear at the first edge
-// of their clock and the registers behind them at the second, which for
-// cfg_clk is the third core edge, so checking starts in cycle 2.
-localparam int FIRST_CHECKED_CYCLE = 2;
+// Both resets are low from time 0. The registers' copy of each reset comes
+// two plain stages behind the synchronizer, so it is known after the second
+// edge of its clock and the registers take their reset values at the third,
+// which for cfg_clk is the sixth core edge. Checking starts in cycle 6.
+localparam int FIRST_CHECKED_CYCLE = 6;
 
 logic core_clk = 1'b0;
 logic cfg_clk = 1'b0;
