@@ -180,6 +180,47 @@ foreach net [$block getNets] {
     puts "cts: [llength $registers] registers on $source had no tree, now behind [get_full_name $buffer]"
   }
 }
+
+# Tree buffers onto the ground straps. A tree buffer draws the most current
+# of the cells around it, and 2 um along an M1 rail from the nearest strap
+# it made the next worst drop (1.07% on VSS at a row's end beside a memory).
+# Each one moves to the nearest strap within half a pitch whose place
+# is inside a row, and legalization takes it from there.
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax]]
+}
+set reach [expr {round($tree_buffer_strap_reach * $dbu)}]
+set snapped 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && ![string match clock_branch* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set half [expr {([$box xMax] - [$box xMin]) / 2}]
+  set centre [expr {[$box xMin] + $half}]
+  set target ""
+  foreach strap $ground_straps {
+    if {abs($strap - $centre) > $reach} {
+      continue
+    }
+    foreach row $rows {
+      lassign $row row_y row_left row_right
+      if {$row_y == [$box yMin] && $strap - $half >= $row_left && $strap + $half <= $row_right} {
+        if {$target eq "" || abs($strap - $centre) < abs($target - $centre)} {
+          set target $strap
+        }
+      }
+    }
+  }
+  if {$target ne ""} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $target - $centre}] $y
+    incr snapped
+  }
+}
+puts "cts: $snapped tree buffers moved onto ground straps"
 detailed_placement
 
 # Constraints again, now that the tree stands

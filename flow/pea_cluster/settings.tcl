@@ -63,6 +63,7 @@ set cts_buffer_distance 40
 set cts_branch_buffer BUFx4_ASAP7_75t_R
 set cts_memory_buffer BUFx6f_ASAP7_75t_R
 set memory_clock_strap_layer M5
+set tree_buffer_strap_reach 2.7
 set hold_margin 10
 
 # Routing

@@ -93,6 +93,12 @@ guide east_reset [list $east_left $east_bottom $die_width [expr {$east_bottom + 
 # Global placement
 global_placement -timing_driven -virtual_cts -density $place_density
 
+# Input buffers: sign-off wants a buffer at each input that switches. The
+# test inputs are held by case analysis, so buffer_ports passes them over,
+# and the scan inputs get theirs once the chains are threaded. This comes
+# ahead of the reset repeaters, which buffer_ports would pass over.
+buffer_ports -inputs
+
 # The east synchronizer's reset crosses the whole spine within its bound,
 # on repeaters of its own
 proc reset_loads {net unit} {
@@ -145,11 +151,6 @@ foreach iterm $reset_pins {
 }
 global_connect
 puts "place: $reset_port reaches [llength $reset_pins] pins of $reset_unit through $count repeaters on $long_wire_layers"
-
-# Input buffers: sign-off wants a buffer at each input that switches. The
-# test inputs are held by case analysis, so buffer_ports passes them over,
-# and the scan inputs get theirs once the chains are threaded.
-buffer_ports -inputs
 
 # Repair: slew, load and fanout first (scan_en gets its buffer tree here), then setup
 estimate_parasitics -placement
