@@ -1,16 +1,16 @@
 name,figure,value
-pea_cluster,bench_cycles,11545
+pea_cluster,bench_cycles,11553
 pea_cluster,bench_ingress_beats_per_cycle,1
 pea_cluster,bench_mac_per_pe_cycle,1
-pea_cluster,cell_area_um2,2647.55
+pea_cluster,cell_area_um2,2645.42
 pea_cluster,core_area_um2,9823.13
 pea_cluster,die_area_um2,9823.13
 pea_cluster,excepted_endpoints,0
 pea_cluster,exceptions,4
-pea_cluster,hold_slack_ns,0.014094
+pea_cluster,hold_slack_ns,0.014289
 pea_cluster,period_ns,1.111
-pea_cluster,power_mw,55.6886
-pea_cluster,setup_slack_ns,0.076042
+pea_cluster,power_mw,55.5563
+pea_cluster,setup_slack_ns,0.076418
 pea_cluster,synth_cells,14006
 pea_cluster,timed_endpoints,12458
-pea_cluster,wire_length_um,160700
+pea_cluster,wire_length_um,154150
