@@ -78,13 +78,13 @@ ir-sum:
 # databases are taken as they are (-o), so that no layout stage is redone
 # here, and their logs go to build/checks. The DEF is named on the command
 # line, because the level that calls exports its own.
-$(addprefix floorplan-,$(CHECK_LEVELS)): floorplan-%:
+floorplan-pea_cluster: floorplan-%:
 	mkdir -p $(CHECKS_DIR)/logs/floorplan_$*
 	$(MAKE) --no-print-directory check BLOCK=$* CHECK_DEF=build/$*/place.def \
 	  LOG_DIR=$(CHECKS_DIR)/logs/floorplan_$* -o build/$*/place.odb \
 	  || { grep -m1 -E '^(\[ERROR|Error)' $(CHECKS_DIR)/logs/floorplan_$*/check.log; exit 1; }
 
-$(addprefix chains-,$(CHECK_LEVELS)): chains-%:
+chains-pea_cluster: chains-%:
 	mkdir -p $(CHECKS_DIR)/logs/chains_$*
 	$(MAKE) --no-print-directory check-chains BLOCK=$* CHAINS_STAGE=$(SCAN_STAGE) CHAINS_DEF=build/$*/$(SCAN_STAGE).def \
 	  LOG_DIR=$(CHECKS_DIR)/logs/chains_$* -o build/$*/$(SCAN_STAGE).odb \
@@ -98,9 +98,11 @@ reset-fanout:
 	  --work $(CHECKS_DIR)/reset_fanout $(TOP_RTL_FILES)
 
 # Every check in turn, one line each, with the full output in build/checks/logs
+# The floorplan and chain rules are the cluster's (utilization, memory
+# keep-outs and pin strips, west-to-east chains); the top's chains are
+# checked by its scan shift simulation.
 CHECKS := $(addprefix scan-shift-,$(CHECK_LEVELS)) reset-x-rtl reset-x-netlist reset-fanout \
-  $(addprefix slvt-share-,$(CHECK_LEVELS)) ir-sum $(addprefix floorplan-,$(CHECK_LEVELS)) \
-  $(addprefix chains-,$(CHECK_LEVELS))
+  $(addprefix slvt-share-,$(CHECK_LEVELS)) ir-sum floorplan-pea_cluster chains-pea_cluster
 
 checks:
 	@mkdir -p $(CHECKS_DIR)/logs
@@ -118,4 +120,4 @@ checks:
 	test $$failed -eq 0
 
 .PHONY: checks reset-x-rtl reset-x-netlist reset-fanout ir-sum $(addprefix scan-shift-,$(CHECK_LEVELS)) \
-  $(addprefix slvt-share-,$(CHECK_LEVELS)) $(addprefix floorplan-,$(CHECK_LEVELS)) $(addprefix chains-,$(CHECK_LEVELS))
+  $(addprefix slvt-share-,$(CHECK_LEVELS)) floorplan-pea_cluster chains-pea_cluster
