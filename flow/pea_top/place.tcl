@@ -97,7 +97,10 @@ global_placement -timing_driven -virtual_cts -density $place_density
 # test inputs are held by case analysis, so buffer_ports passes them over,
 # and the scan inputs get theirs once the chains are threaded. This comes
 # ahead of the reset repeaters, which buffer_ports would pass over.
+# Outputs get one too: the AXI4-Lite readies and the stream valid and
+# ready leave the die from gates that join a register with its port reset.
 buffer_ports -inputs
+buffer_ports -outputs
 
 # The east synchronizer's reset crosses the whole spine within its bound,
 # on repeaters of its own
