@@ -254,3 +254,20 @@ The top has not been laid out on the new outline; its cluster pitch and
 die follow the cluster's width. The draw that routes is a property of
 this netlist, and a changed netlist (the B0 change, for one) may need
 another draw.
+
+Second attempt on the signed-off flow
+-------------------------------------
+
+The same outline (93.636 by 101.52 um, centre column 15.298 um, core one
+row short of the south and north edges, placement draw 6) was taken again
+on the flow that signed the cluster off, with the input buffers, the scan
+enable tree and the tree buffers on the ground straps, on 6 threads in a
+build of its own. Placement estimated 70% of its area in use and the
+global route ended with no overflow, but detailed routing did not close:
+after the first passes fell from 3,753 to 40 violations, 83 passes in all
+left it between 8 and 20, with a new rise of 100 to 580 at every restart.
+The run was stopped there, sign-off was not run, and the outline stays at
+95.742 by 102.6 um with 48.9% routed utilization. The input buffers, the
+scan enable tree and the moved tree buffers together add cells in the bays
+and at the foot of the centre column, where the first attempt already had
+the least room; this draw no longer routes.
