@@ -343,3 +343,57 @@ estimate.
      - 0
      - 2,712
      - 19,336, 2,140 taps and 72,949 fill
+   * - `Cluster sign-off, third whole run <pea_cluster_signoff_3.rst>`_
+     - sign-off
+     - +67.5
+     - 0
+     - +14.2
+     - 0
+     - 0
+     -
+     - open on the drop (1.071% VSS)
+   * - `Cluster sign-off, fourth whole run: memory and tree clock buffers on the ground straps <pea_cluster_signoff_3.rst>`_
+     - sign-off
+     - +76.4
+     - 0
+     - +14.3
+     - 0
+     - 0
+     -
+     - 19,304 and 2,140 taps; SIGNOFF PASS
+   * - `Cluster resize, second attempt <cluster_resize_trial.rst>`_
+     - route
+     -
+     -
+     -
+     - 0
+     - 8 to 20, stopped
+     - not kept
+     - not kept
+   * - `Top rebuilt on the bump-fed grid <pea_top_signoff_2.rst>`_
+     - final
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - 62,482
+   * - `Flat timing of the rebuilt array, SS <pea_top_signoff_2.rst>`_
+     - flat timing
+     - +79.1
+     - 0
+     - +39.9 (skew 69.4)
+     -
+     -
+     -
+     -
+   * - `Flat timing of the rebuilt array, FF <pea_top_signoff_2.rst>`_
+     - flat timing
+     - +287.1
+     - 0
+     - +11.1 (skew 46.9)
+     -
+     -
+     -
+     -

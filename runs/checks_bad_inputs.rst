@@ -134,3 +134,35 @@ and ``flow/check_chains.tcl`` at the missing ``scan_chain_count`` in
 ``flow/pea_top/settings.tcl``. The scan simulation takes the top's chains
 0 to 19 to pass the eight clusters' chains of the same number in turn,
 as the RTL wires them.
+
+Reset fan-out on the RTL before the reset change
+------------------------------------------------
+
+``make reset-fanout`` was added with the second review's reset change. It
+elaborates the top's RTL (the cluster as a black box) and follows every
+output of an asynchronously reset register through logic. On the RTL of
+commit 822b1bb, before the change, it failed::
+
+    python3 checks/reset_fanout.py --top pea_top --blackbox pea_cluster --work /tmp/rf_old /tmp/oldrtl/*.v
+
+    FAIL cfg_reset_n reaches $dff u_axil_slave.write_ready pin D between clock edges
+    FAIL core_reset_n reaches $dff u_reset_stretch.count pin D between clock edges
+    FAIL east_reset_n reaches $dff u_egress_fifo.out_valid pin D between clock edges
+    ...
+    reset fan-out: FAIL, 41 register, memory or block pins
+
+On commit e20e975 and later it passes, with the handshake ports and the
+first plain stage of each register copy as the only loads. A design with no
+asynchronously reset register, or none that feeds a plain delay stage,
+fails too.
+
+Later changes to the checks
+---------------------------
+
+The four-state reset check now judges the outputs from cycle 6, since the
+registers' reset copy comes two stages behind the synchronizers and the
+``cfg_clk`` registers take their reset values at the third ``cfg_clk``
+edge. The floorplan and chain rules are the cluster's own (utilization,
+memory keep-outs, pin strips, west-to-east chains) and ``make checks``
+runs them on the cluster alone; the top's chains are judged by its scan
+shift simulation.
