@@ -804,19 +804,26 @@ whole die. M8 and M9 carry power only.
 The cluster's M3 straps stay at 5.4 um. At 2.7 um, with one of each net
 inside every PE bay next to the memory halo, the drop inside the cluster
 fell to 0.73% (VDD) and 0.40% (VSS), but the straps left too few legal
-sites for the scan flops and detailed placement failed, so the VSS drop of
-1.13% inside the cluster is still open. Over each cluster the top adds M7 straps
-of its own, placed on the cluster's pin pairs, so that the current of every
-pin climbs from M5 to M8 without running along M6. An M6 pair straddles the
-middle of the cluster pins (y = 88.02 um), where the sign-off solver draws
-each cluster's current.
+sites for the scan flops and detailed placement failed. The drop is kept
+down where it peaks instead. The M1 rail is 18 nm wide, about 70 ohm a
+micron, and the worst spots were large clock buffers at the end of a row
+segment beside a memory's halo, fed from one side only. The clock tree
+stage therefore places each memory's clock buffer on the first ground
+strap in front of its pin, and moves each tree buffer onto the nearest
+ground strap within half a pitch that lies inside its row.
+
+Over each cluster the top adds M7 straps of its own, placed on the
+cluster's pin pairs, so that the current of every pin climbs from M5 to M8
+without running along M6. An M6 pair straddles the middle of the cluster
+pins (y = 88.02 um), where the sign-off solver draws each cluster's
+current.
 
 The top is fed at bumps on M9. The bump sites lie on a grid of 34.56 um
 along the array (a third of the cluster pitch) by 40 um across it, from
 (18.414, 8.02) um, four rows of 24, with VDD and VSS alternating like a
 checkerboard. Each pad is 16 um square, and the sign-off takes its feed
 points on the M9 straps of the pad's net under it, every 4 um. The cluster
-power for the analysis is that of its own sign-off run, 55.7 mW with the
+power for the analysis is that of its own sign-off run, 55.6 mW with the
 SRAM estimates of 2.4 mW per 256x64, 1.8 mW per 128x64 and 1.2 mW per
 256x32.
 
@@ -827,20 +834,18 @@ SRAM estimates of 2.4 mW per 256x64, 1.8 mW per 128x64 and 1.2 mW per
      - Limit (%)
      - VDD (%)
      - VSS (%)
-   * - Cluster, 5.4 um M3 (built)
+   * - Cluster, clock buffers beside the halo (second whole run)
      - 1.0
      - 0.84
      - 1.13
-   * - Cluster, 2.7 um M3 (grid alone)
+   * - Cluster, clock buffers on the ground straps (built)
      - 1.0
-     - 0.73
-     - 0.40
-   * - Top, at the bumps
+     - 0.475
+     - 0.923
+   * - Top, at the bumps (built)
      - 2.0
-     - 1.69
-     - 1.89
+     - 1.684
+     - 1.889
 
-The top's figures were measured on the routed top with the new grid put in
-place of the old one, as the power grid record states; the top has not yet
-been rebuilt on it. The built cluster's figures are those of its first
-whole sign-off run.
+The built figures are those of the signed-off runs of both levels, and
+their sum is at most 2.813% on either rail.
