@@ -44,10 +44,13 @@ the other domain keeps working, as the specification's reset table says.
 
 The recommended sequence at power-up is:
 
-1. Hold both resets low while the clocks start.
+1. Hold both resets low while the clocks start, ``core_rst_n`` for at
+   least 16 ``core_clk`` cycles.
 2. Release ``cfg_rst_n``, then ``core_rst_n``, each at least two clock
    cycles of its domain after the clocks are stable.
-3. Poll ``STATUS.core_ready`` before the first load or command.
+3. Poll ``STATUS.core_ready`` before the first load or command. A write
+   offered earlier is not lost: ``awready`` and ``wready`` stay low until
+   the core is ready, so the bus waits.
 
 While ``core_rst_n`` is low the stream interfaces accept and offer nothing:
 ``s_axis_tready`` and ``m_axis_tvalid`` are held low.
