@@ -22,3 +22,9 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline at 53% utilization: 4,283.7 um2 of memories plus 2,709 um2 of
+# standard cells and taps at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 9400
