@@ -50,6 +50,7 @@ tools-check:
 .PHONY: tools-check
 
 # Simulations of the project's own checks (checks.mk), from a file list and a
-# top: four states, cell models without their timing
+# top: four states, cell models without their timing, and the build as well
+# as the run held to CHECK_THREADS
 CHECK_THREADS ?= 4
-CHECK_SIM = $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --seed 1 -f $(1) --top $(2)
+CHECK_SIM = $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 -f $(1) --top $(2)
