@@ -20,4 +20,19 @@ $(B0_DIR)/sources.done: $(B0_DIR)/sources.stamp
 
 b0-sources: $(B0_DIR)/sources.done
 
-.PHONY: b0-sources
+# The predicate_b0 run on the A0 RTL, which must fail at exactly the data
+# words that the B0 change alters
+EXPECTATION_DIR := $(CHECKS_DIR)/b0_expectation
+EXPECTATION_RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+
+b0-expectation:
+	mkdir -p $(EXPECTATION_DIR)
+	python3 checks/cell_models.py --out $(EXPECTATION_DIR) --models $(CELL_MODELS)
+	{ cat $(EXPECTATION_DIR)/cells.f; printf '%s\n' $(SIM_MACROS) $(EXPECTATION_RTL_FILES) tb/pea_tb.sv; } \
+	  > $(EXPECTATION_DIR)/files.f
+	$(call CHECK_SIM,$(EXPECTATION_DIR)/files.f,pea_tb) +test=predicate_b0 > $(EXPECTATION_DIR)/sim.log 2>&1; \
+	  python3 checks/b0_expectation.py --log $(EXPECTATION_DIR)/sim.log --status $$?
+
+CHECKS += b0-expectation
+
+.PHONY: b0-sources b0-expectation
