@@ -145,8 +145,8 @@ and says whether that test exists yet.
      - The compare flag is taken as it stands when the writing slot is
        decoded, and the write is gated at the decoder ahead of the first
        write-enable register (``dm_we_s2``), beside which room is kept.
-     - The B0 ECO run record with its cell counts, and the B0 bench run of
-       predicated writes.
+     - The B0 ECO run record with its cell counts, and the B0 bench run
+       ``+test=predicate_b0`` of predicated writes.
      - open (B0 not started)
    * - R12
      - A reset asserted mid-cycle leaves a registered ready high until the

@@ -495,6 +495,29 @@ Commands
 
 RUN and OFFLOAD start when their write is accepted and the array is idle.
 
+Steppings
+---------
+
+A0 and B0 have the same ports, registers and ID value. They differ only in
+the data memory write of a context word whose ``pred`` bit (bit 63) is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - Data memory write of a slot with ``dm_we`` set
+   * - A0
+     - always made, ``pred`` is ignored
+   * - B0
+     - made if ``pred`` is clear, or if the PE's compare flag is set as the
+       PE's compares at least four slots before the write left it; hold
+       items do not count as slots
+
+In B0 a compare one to three slots before a predicated write therefore
+has no effect on that write. With a CEQ that clears the flag in slot 10
+and predicated writes in slots 11 to 20, slots 11 to 13 write and 14 to 20
+do not.
+
 Where requests meet
 -------------------
 

@@ -651,14 +651,67 @@ mode holds both at 1 and clocks both ports at 10 ns.
 B0 stepping
 -----------
 
-In B0 a data memory write whose context word has ``pred`` set proceeds only
-if the PE's compare flag is set. The flag is taken as it stands when the
-writing slot is decoded (S1), so a predicated write sees compares at least
-four slots before it. The gate sits at the decoder, ahead of the first
+The B0 stepping changes one thing: the data memory write of a context word
+with ``pred`` set. A0 ignores the bit. In B0 the write proceeds only if
+the PE's compare flag is set when the writing slot is decoded (S1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dm_we``
+     - ``pred``
+     - Flag at decode
+     - A0
+     - B0
+   * - 0
+     - any
+     - any
+     - no write
+     - no write
+   * - 1
+     - 0
+     - any
+     - write
+     - write
+   * - 1
+     - 1
+     - set
+     - write
+     - write
+   * - 1
+     - 1
+     - clear
+     - write
+     - no write
+
+A compare in slot ``s`` loads the flag at ``E4(s)``, and slot ``s + d`` is
+decoded between ``E(d)(s)`` and ``E(d+1)(s)``, so a predicated write sees
+the compares at least four slots before it, as the compiler's table above
+gives. Compares one to three slots before the write have not reached the
+flag yet, and the write follows the flag as it stood before them. Hold
+items do not count, because the flag and the decode both stop with the
+array clock. For example, if a CEQ in slot 10 clears a flag that was set
+and slots 11 to 20 each make a predicated write, slots 11 to 13 write and
+slots 14 to 20 do not. The reference model takes the flag as it stood four
+items before the write.
+
+The gate sits at the decoder, ahead of the first
 register of the write-enable path, which costs about 20 gates and one flop
 a PE. The A0 layout leaves room for 150 cells beside that register in each
 PE bay, and the registers on the path keep stable names
 (``pe[k].u_pe.dm_we_s2`` in the RTL, k from 0 to ``NUM_PE`` - 1).
+
+The B0 testbench runs are those of A0 with two exchanged, so that there
+are still twelve, the sign-off command's limit. ``load_run_offload`` and
+``predicate`` have predicated writes in their random programs and expect
+A0's outcome, so they fail on the B0 RTL, as they must. In their place B0
+runs ``load_run_offload_b0``, the same program with B0's expectation, and
+``predicate_b0``, which holds the program of ``predicate`` with B0's
+expectation after trials of predicated and unpredicated writes one to
+eleven slots after a compare that sets or clears the flag. No program of
+the A0 runs is left out of B0. On the A0 RTL ``predicate_b0`` must fail,
+first at a predicated write four slots after a compare that cleared the
+flag (``make b0-expectation``).
 
 Cluster floorplan
 -----------------
