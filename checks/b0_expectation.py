@@ -52,8 +52,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True, help="simulator log of the run")
     parser.add_argument("--status", type=int, required=True, help="the simulator's exit status")
-    parser.add_argument("--cases", default=os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                                                                         os.pardir, "tests", "cases")))
+    cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+    parser.add_argument("--cases", default=os.path.relpath(cases))
     arguments = parser.parse_args()
 
     # both expectations of one program, the B0 one as committed
