@@ -397,3 +397,12 @@ estimate.
      -
      -
      -
+   * - `B0 bench run, both levels <b0_bench.rst>`_
+     - bench on the B0 RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass at each level

@@ -166,3 +166,29 @@ edge. The floorplan and chain rules are the cluster's own (utilization,
 memory keep-outs, pin strips, west-to-east chains) and ``make checks``
 runs them on the cluster alone; the top's chains are judged by its scan
 shift simulation.
+
+B0 expectation on the B0 RTL
+----------------------------
+
+``make b0-expectation`` (also one of ``make checks``) runs ``predicate_b0``
+on the A0 RTL in the simulator and passes only if the run fails with
+exactly the errors that the model's A0 and B0 expectations predict, in
+order and in number. Pointed at the B0 copies, where the run passes, it
+fails::
+
+    make b0-sources
+    make b0-expectation CHECK_THREADS=2 EXPECTATION_RTL_FILES="$(ls build/b0/rtl/*.v | tr '\n' ' ')"
+
+    register 0048 reads 97 (at least 1 expected)
+    predicate_b0: 3614 checks passed in 32429 core cycles
+    BENCH PASS
+    FAIL b0_expectation: predicate_b0 passed, so this RTL writes as B0 does, not as A0
+
+With ``rtl/pea_pe.v`` left out of the file list the simulator stops
+before the run (``FAIL b0_expectation: the simulator exited with 1``),
+and with one sample of ``tests/cases/predicate_b0.offload.hex`` changed by
+hand the check stops before it reads the log (``FAIL b0_expectation:
+tests/cases/predicate_b0.offload.hex differs from what the model writes:
+run model/make_cases.py``). On the A0 RTL it passes::
+
+    pass b0_expectation: predicate_b0 fails as predicted, 228 errors from 'offload word 8 is 800007e0, expected 4008'
