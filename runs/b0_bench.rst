@@ -149,7 +149,8 @@ Lines and branches are at 100% (213 and 85), the mutants at 28 of 30 and
 20 of 20. Two of the drawn mutants sit in the B0 gate, and both are
 caught: the gated enable ``dm_we_s2 & write_allowed_s2`` inverted (by
 ``core_reset``) and the flag stuck at 1 in ``~pred | flag`` (first by
-``load_run_offload_b0``). Neither survivor touches the B0 change.
+``load_run_offload_b0``). Neither survivor touches the B0 change, and
+the A0 cluster's mutant check on the same commit leaves the same two.
 
 The top's checks on B0 (12 minutes) pass as well, with 715 lines and 297
 branches at 100% and the mutants at 30 of 30 (one proved equivalent, one
