@@ -143,8 +143,9 @@ and says whether that test exists yet.
        and 150 cells a cluster.
      - high
      - The compare flag is taken as it stands when the writing slot is
-       decoded, and the write is gated at the decoder ahead of the first
-       write-enable register (``dm_we_s2``), beside which room is kept.
+       decoded, and the decision is taken at the decoder into one new flop
+       beside the first write-enable register (``dm_we_s2``), where room
+       is kept; it closes the enable at ``dm_we_s3``.
      - The B0 ECO run record with its cell counts, and the B0 bench run
        ``+test=predicate_b0`` of predicated writes.
      - open (B0 not started)

@@ -695,11 +695,16 @@ and slots 11 to 20 each make a predicated write, slots 11 to 13 write and
 slots 14 to 20 do not. The reference model takes the flag as it stood four
 items before the write.
 
-The gate sits at the decoder, ahead of the first
-register of the write-enable path, which costs about 20 gates and one flop
-a PE. The A0 layout leaves room for 150 cells beside that register in each
-PE bay, and the registers on the path keep stable names
-(``pe[k].u_pe.dm_we_s2`` in the RTL, k from 0 to ``NUM_PE`` - 1).
+The decision is taken at the decoder, where ``pred`` leaves the context
+memory, and registered in one new flop a PE (``write_allowed_s2``, loaded
+with ``~pred | flag``) beside ``dm_we_s2``, the first register of the
+write-enable path. The two are ANDed into ``dm_we_s3``, so the write enable
+is closed from S3 on, and ``dm_we_s2`` itself is unchanged. This keeps the
+context memory's late read data off a new gate in front of ``dm_we_s2``
+and costs one flop and two or three gates a PE. The A0 layout leaves room
+for 150 cells beside ``dm_we_s2`` in each PE bay, and the registers on the
+path keep stable names (``pe[k].u_pe.dm_we_s2`` and ``dm_we_s3`` in the
+RTL, k from 0 to ``NUM_PE`` - 1).
 
 The B0 testbench runs are those of A0 with two exchanged, so that there
 are still twelve, the sign-off command's limit. ``load_run_offload`` and
