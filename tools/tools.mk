@@ -21,7 +21,7 @@ export LAYOUT_HOOK
 PROOF_JOB := tools/eqcheck.job.in
 REFERENCE_RUN = $(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS)) \
   $(addprefix --blackbox ,$(SYNTH_BLACKBOXES)) $(addprefix -G,$(SYNTH_PARAMETERS)) \
-  $(addprefix --remove-port ,$(TEST_OUTPUTS)) -I rtl
+  $(addprefix --remove-port ,$(TEST_OUTPUTS)) $(addprefix -I ,$(SYNTH_INCLUDES))
 PROOF_FILL = sed -e "s|@TOP@|$(SYNTH_TOP)|g" \
   -e "s|@LIBRARIES@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),'$(lib)'))|" \
   -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(foreach clock,$(CLOCKS),'$(clock)'))|" \
