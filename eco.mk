@@ -1,0 +1,90 @@
+# B0 stepping: the ECO on the routed A0 cluster, its proofs, views and GDS
+
+A0_BUILD_DIR := build/pea_cluster
+B0_BUILD_DIR := build/pea_cluster_b0
+B0_TOP_BUILD_DIR := build/pea_top_b0
+B0_SOURCE_DIR := build/b0
+B0_RTL_DIR := $(B0_SOURCE_DIR)/rtl
+B0_RTL_FILES := $(sort $(foreach module,$(RTL_MODULES_pea_cluster),$(B0_RTL_DIR)/$(module).v))
+
+# The patched sources come from b0-sources. Until its own include is in
+# place, this stand-in only insists that the copy is there.
+ifeq ($(wildcard b0.mk),)
+b0-sources:
+	@test -f $(B0_RTL_DIR)/pea_pe.v || { echo "b0-sources: no patched RTL in $(B0_RTL_DIR)"; exit 1; }
+endif
+
+# Make calls on the B0 folder: the cluster's settings, the patched RTL.
+# The B0 layout is made by the ECO alone, never by the stages before it.
+B0_MAKE = $(MAKE) --no-print-directory BLOCK=pea_cluster NUM_PE= BUILD_DIR=$(B0_BUILD_DIR) \
+  RTL_FILES="$(B0_RTL_FILES)" SYNTH_INCLUDES=$(B0_RTL_DIR) -o $(B0_BUILD_DIR)/final.odb
+
+# Synthesis of the patched RTL with A0's settings, for the sign-off
+# comparison of the changed netlist and the hints of its proof
+b0-synth: b0-sources
+	$(B0_MAKE) synth
+
+.PHONY: b0-sources b0-synth
+
+# The ECO on A0's routed database, into the B0 folder. Its stamp follows
+# the content of its inputs, as the layout stages' stamps do.
+B0_ECO_SCRIPT := $(FLOW_DIR)/pea_cluster/eco_b0.tcl
+B0_ECO_INPUTS := $(A0_BUILD_DIR)/final.odb $(A0_BUILD_DIR)/scan_chains.txt
+
+ifeq ($(BLOCK)$(NUM_PE),pea_cluster)
+ifneq ($(BUILD_DIR),$(B0_BUILD_DIR))
+$(A0_BUILD_DIR)/scan_chains.txt: $(A0_BUILD_DIR)/stitch.odb ;
+
+$(B0_BUILD_DIR)/eco_b0.stamp: $(B0_ECO_INPUTS) FORCE | b0-sources
+	@mkdir -p $(B0_BUILD_DIR)
+	@$(STAMP) $@ $(B0_ECO_INPUTS) $(B0_ECO_SCRIPT) $(COMMON_FILES) $(LIBRARY_FILES) $(FAST_CELL_LIBS) $(LAYOUT_TOOL_FILES) \
+	  $(SDC_FILES) -- $(LAYOUT_SETTINGS) STAGE_CORNERS="slow fast"
+
+$(B0_BUILD_DIR)/final.odb: $(B0_BUILD_DIR)/eco_b0.stamp
+	mkdir -p $(B0_BUILD_DIR)/logs
+	A0_BUILD_DIR=$(A0_BUILD_DIR) BUILD_DIR=$(B0_BUILD_DIR) REPORT_DIR=$(B0_BUILD_DIR)/reports STAGE=eco_b0 CORNERS="slow fast" \
+	  $(LAYOUT_RUN) $(B0_ECO_SCRIPT) 2>&1 | tee $(B0_BUILD_DIR)/logs/eco_b0.log | grep -E '^eco_b0:'
+
+$(B0_BUILD_DIR)/final.def $(B0_BUILD_DIR)/final.v $(B0_BUILD_DIR)/scan_chains.txt: $(B0_BUILD_DIR)/final.odb ;
+endif
+endif
+
+b0-eco:
+	$(MAKE) --no-print-directory BLOCK=pea_cluster NUM_PE= $(B0_BUILD_DIR)/final.odb
+
+# GDS and views for the top, by the cluster's own rules on the B0 folder
+b0-gds: b0-eco
+	$(B0_MAKE) gds
+
+b0-abstract: b0-eco
+	$(B0_MAKE) abstract
+
+# B0's routed netlist against the patched RTL, test inputs held at 0
+b0-equivalence: b0-eco b0-synth
+	$(B0_MAKE) equivalence PROOF_STAGE=final
+
+# The top's layout is A0's. Its B0 GDS takes the B0 cluster as the child
+# of every cluster instance, by the top's own merge script.
+TOP_FINAL_DEF := build/pea_top/final.def
+
+$(B0_TOP_BUILD_DIR)/final.gds: $(TOP_FINAL_DEF) $(B0_BUILD_DIR)/final.gds $(B0_BUILD_DIR)/pea_cluster.lef $(FLOW_DIR)/pea_top/merge_gds.py
+	mkdir -p $(B0_TOP_BUILD_DIR)/logs
+	BLOCK=pea_top MACRO_LEFS=$(B0_BUILD_DIR)/pea_cluster.lef MERGE_DEF=$(TOP_FINAL_DEF) MERGE_GDS=$@ \
+	  MERGE_BLOCK_GDS=$(B0_BUILD_DIR)/final.gds klayout -zz -r $(FLOW_DIR)/pea_top/merge_gds.py 2>&1 \
+	  | tee $(B0_TOP_BUILD_DIR)/logs/gds.log | grep -E 'merge_gds: (ERROR|wrote|pea_cluster)'
+
+b0-top-gds: b0-gds b0-abstract
+	$(MAKE) --no-print-directory $(B0_TOP_BUILD_DIR)/final.gds
+
+# Each added flop on an A0 clock leaf that drove flops, and in one scan
+# chain whose other elements keep A0's order
+ECO_START_DEF ?= $(A0_BUILD_DIR)/final.def
+ECO_LAYOUT_DEF ?= $(B0_BUILD_DIR)/final.def
+ECO_LEFS := $(CELL_LEFS) $(foreach macro,$(MACROS_pea_cluster),$(LEF_DIR)/$(macro).lef)
+
+eco-flops:
+	python3 checks/eco_flops.py --start $(ECO_START_DEF) --layout $(ECO_LAYOUT_DEF) $(addprefix --lef ,$(ECO_LEFS))
+
+CHECKS += eco-flops
+
+.PHONY: b0-eco b0-gds b0-abstract b0-equivalence b0-top-gds eco-flops
