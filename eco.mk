@@ -17,7 +17,7 @@ endif
 # Make calls on the B0 folder: the cluster's settings, the patched RTL.
 # The B0 layout is made by the ECO alone, never by the stages before it.
 B0_MAKE = $(MAKE) --no-print-directory BLOCK=pea_cluster NUM_PE= BUILD_DIR=$(B0_BUILD_DIR) \
-  RTL_FILES="$(B0_RTL_FILES)" SYNTH_INCLUDES=$(B0_RTL_DIR) -o $(B0_BUILD_DIR)/final.odb
+  RTL_FILES="$(B0_RTL_FILES)" SYNTH_INCLUDES=$(B0_RTL_DIR) -o $(B0_BUILD_DIR)/final.stamp
 
 # Synthesis of the patched RTL with A0's settings, for the sign-off
 # comparison of the changed netlist and the hints of its proof
@@ -74,6 +74,7 @@ $(B0_TOP_BUILD_DIR)/final.gds: $(TOP_FINAL_DEF) $(B0_BUILD_DIR)/final.gds $(B0_B
 	  | tee $(B0_TOP_BUILD_DIR)/logs/gds.log | grep -E 'merge_gds: (ERROR|wrote|pea_cluster)'
 
 b0-top-gds: b0-gds b0-abstract
+	$(MAKE) --no-print-directory BLOCK=pea_top build/pea_top/final.odb
 	$(MAKE) --no-print-directory $(B0_TOP_BUILD_DIR)/final.gds
 
 # Each added flop on an A0 clock leaf that drove flops, and in one scan

@@ -2,6 +2,7 @@
 """Clock leaf and scan chain of each flop that an ECO added, against the layout it started from."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -162,6 +163,9 @@ def main():
     parser.add_argument("--layout", required=True, help="DEF of the layout after the ECO")
     parser.add_argument("--lef", action="append", required=True, help="LEF views of the cells and macros")
     arguments = parser.parse_args()
+    for path in [arguments.start, arguments.layout, *arguments.lef]:
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
 
     directions = read_directions(arguments.lef)
     start = Layout(arguments.start, directions)

@@ -133,6 +133,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set touched {}
 set added {}
 set new_flops {}
+set followers {}
 
 foreach pe $pes {
   set write_enable_s2 [dict get $registers $pe dm_we_s2]
@@ -233,7 +234,35 @@ foreach pe $pes {
       error "eco_b0: chain $chain ends on no buffer"
     }
   }
-  set scan_net [$scan_pin getNet]
+  lappend followers [[$scan_pin getInst] getName]/[[$scan_pin getMTerm] getName]
+
+  # The hold buffers in front of the next element stay there: the chain is
+  # cut where it leaves dm_we_s2, and the new flop, on the same clock leaf,
+  # takes the bit straight from dm_we_s2.
+  while 1 {
+    set scan_net [$scan_pin getNet]
+    set driver ""
+    foreach iterm [$scan_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq $write_enable_s2} {
+      break
+    }
+    if {$driver eq ""} {
+      error "eco_b0: the scan path out of [$write_enable_s2 getName] has an undriven net"
+    }
+    set cell [lindex [get_lib_cells */[[$driver getMaster] getName]] 0]
+    if {!([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      error "eco_b0: the scan path out of [$write_enable_s2 getName] passes [$driver getName], no buffer"
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set scan_pin $iterm
+      }
+    }
+  }
   $scan_pin disconnect
   [$flop findITerm SI] connect $scan_net
   $scan_pin connect $allowed_n
@@ -333,6 +362,7 @@ foreach inst $added {
 foreach pe $pes {
   lappend pins [[dict get $registers $pe dm_we_s3] getName]/D
 }
+lappend pins {*}$followers
 set path_file $report_dir/eco_paths.txt
 report_checks -path_delay max -to [get_pins $pins] -group_path_count 8 -format full_clock_expanded > $path_file
 report_checks -path_delay min -to [get_pins $pins] -group_path_count 8 -format full_clock_expanded >> $path_file
