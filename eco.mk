@@ -86,6 +86,19 @@ ECO_LEFS := $(CELL_LEFS) $(foreach macro,$(MACROS_pea_cluster),$(LEF_DIR)/$(macr
 eco-flops:
 	python3 checks/eco_flops.py --start $(ECO_START_DEF) --layout $(ECO_LAYOUT_DEF) $(addprefix --lef ,$(ECO_LEFS))
 
-CHECKS += eco-flops
+# Scan shift through every chain of B0, by B0's netlist and chain list
+B0_SCAN_DIR := $(CHECKS_DIR)/scan_shift_pea_cluster_b0
 
-.PHONY: b0-eco b0-gds b0-abstract b0-equivalence b0-top-gds eco-flops
+scan-shift-pea_cluster_b0:
+	mkdir -p $(B0_SCAN_DIR)
+	python3 checks/scan_shift.py --out $(B0_SCAN_DIR) --top pea_cluster \
+	  --netlist $(B0_BUILD_DIR)/final.v --chains $(B0_BUILD_DIR)/scan_chains.txt \
+	  --models $(CELL_MODELS) --macro-models $(SIM_MACROS) $(addprefix --clock ,$(SCAN_CLOCKS_pea_cluster)) \
+	  --high scan_en --high scan_mode --testbench checks/scan_shift_tb.sv > $(B0_SCAN_DIR)/chains.txt
+	$(call CHECK_SIM,$(B0_SCAN_DIR)/files.f,scan_shift_tb) > $(B0_SCAN_DIR)/sim.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|FATAL|scan shift)' $(B0_SCAN_DIR)/sim.log; \
+	  grep -q '^scan shift: all' $(B0_SCAN_DIR)/sim.log && exit $$status
+
+CHECKS += eco-flops scan-shift-pea_cluster_b0
+
+.PHONY: b0-eco b0-gds b0-abstract b0-equivalence b0-top-gds eco-flops scan-shift-pea_cluster_b0

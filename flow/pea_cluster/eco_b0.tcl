@@ -10,10 +10,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc net_name {net} {
-  return [expr {$net eq "NULL" ? "(none)" : [$net getName]}]
-}
-
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -91,7 +87,7 @@ foreach pe $pes {
   odb::dbBlockage_destroy $nearest
 }
 
-# Fill out of the rooms
+# No fill in the rooms
 set fill_removed 0
 foreach inst [$block getInsts] {
   if {![string match $filler_cells [[$inst getMaster] getName]]} {
@@ -367,6 +363,14 @@ set path_file $report_dir/eco_paths.txt
 report_checks -path_delay max -to [get_pins $pins] -group_path_count 8 -format full_clock_expanded > $path_file
 report_checks -path_delay min -to [get_pins $pins] -group_path_count 8 -format full_clock_expanded >> $path_file
 
+# A miss on a new path stops the ECO before any database is written
+set worst_setup [tcl::mathfunc::min {*}[lmap pin [get_pins $pins] {get_property $pin slack_max}]]
+set worst_hold [tcl::mathfunc::min {*}[lmap pin [get_pins $pins] {get_property $pin slack_min}]]
+puts [format "eco_b0: new paths, worst setup slack %.2f ps, worst hold slack %.2f ps" $worst_setup $worst_hold]
+if {$worst_setup < 0 || $worst_hold < 0} {
+  error "eco_b0: a new path misses timing, see $path_file"
+}
+
 unset_case_analysis [get_ports $test_inputs]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/limits_test_inputs.txt
 load_clocked_constraints
@@ -430,9 +434,10 @@ puts $file "cells added [dict get $counts added]"
 puts $file "cells moved [dict get $counts moved]"
 puts $file "cells resized [dict get $counts resized]"
 puts $file "cells removed [dict get $counts removed]"
-puts $file "nets rerouted [llength $touched]"
+puts $file "nets rerouted [llength $touched] (wires removed by the ECO)"
 puts $file "fill removed [dict get $counts fill_removed], added [dict get $counts fill_added]"
 puts $file "cells added or moved [expr {[dict get $counts added] + [dict get $counts moved]}] (at most 150)"
+puts $file [format "new paths: worst setup slack %.2f ps, worst hold slack %.2f ps" $worst_setup $worst_hold]
 puts $file ""
 foreach line $changed {
   puts $file $line
