@@ -1,0 +1,107 @@
+include = "signoff/pea_cluster.limits.toml"
+design = "designs/pea_cluster_b0.json"
+
+# Modes, timing and logic
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pea_cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pea_cluster.shift.sdc"]
+
+# The changed RTL synthesized with A0's settings, and the layout after the ECO
+[files]
+synth = "build/pea_cluster_b0/synth.v"
+def = "build/pea_cluster_b0/final.def"
+gds = "build/pea_cluster_b0/final.gds"
+
+# The ECO against A0's routed cluster
+[frozen]
+start = "build/pea_cluster/final.def"
+keep = ["ports", "outline", "pins", "pin_order", "clock_tree", "placement"]
+except = ["*write_allowed_s2*"]
+reason = "each PE's write_allowed_s2 flop is a new sink of the clock leaf that drives its dm_we_s2"
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 150
+
+[[goal]]
+figure = "cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 150
+
+# Port budgets of the cluster (constraints document, "Cluster port budgets")
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["rst_n", "sl_*", "ld_*", "ig_*"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["lw_in_*", "le_in_*", "ol_in_*"]
+input_ns = [-0.05, 0.55]
+
+[[timing.port]]
+name = ["eg_*", "st_*", "lw_out_*", "le_out_*", "ol_out_*"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.05, 0.55]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.05, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains by location, so the synthesized netlist has neither"
+
+# Memory models for the testbench
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where chain 2 enters and leaves the free-running flops, whose clock arrives apart from the gated branch's"
+
+# SRAM power for the static drop, as the specification estimates it
+[power]
+macro_mw.fakeram_256x64 = 2.4
+macro_mw.fakeregfile_128x64 = 1.8
+macro_mw.fakeram7_256x32 = 1.2
