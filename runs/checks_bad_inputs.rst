@@ -125,6 +125,40 @@ level's worst rail is added, which can only overstate the sum. No real
 report with an ``ir`` section exists yet, so the names of the per-net
 figures have not been seen.
 
+Added flops of the B0 ECO
+-------------------------
+
+``make eco-flops`` traces every scan chain of the A0 and the B0 cluster
+(``final.def``) from ``scan_out`` back to ``scan_in`` through buffers, and
+holds each flop that B0 adds to a clock net of A0 that drove flops there
+from the same driver, and to one chain whose other elements keep their A0
+order. On the B0 ECO it passes::
+
+    pass clock: pe\[0\].u_pe.write_allowed_s2$_DFF_P_ on clknet_leaf_18__0336_, a leaf of 19 flops in the start layout
+    pass chain: pe\[0\].u_pe.write_allowed_s2$_DFF_P_ in the chain of scan_out[16] after pe\[0\].u_pe.dm_we_s2$_SDFF_PP0_, 132 elements, the others in their start order
+    eco flops: all 4 new flops pass
+
+Three copies of the B0 ``final.def`` were edited in ``build/checks/bad_eco``
+and given to it as ``ECO_LAYOUT_DEF``. Each fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the B0 layout
+     - Result
+   * - PE0's new flop on a clock net of its own
+     - ``FAIL clock: pe\[0\].u_pe.write_allowed_s2$_DFF_P_ is on b0_trial_clock, which is not in the start layout``
+   * - PE0's new flop on the clock net of PE0's data memory, which
+       existed in A0 but clocked no flop
+     - ``FAIL clock: pe\[0\].u_pe.write_allowed_s2$_DFF_P_ is on clock_memory2575, which drove no flop in the start layout``
+   * - Chain 5 with two neighbouring flops swapped
+       (``ol_out_data[7]`` and ``u_switch.west_output[9]``)
+     - ``FAIL chains: scan_out[5] from scan_in[5] differs from the start layout at position 1``
+
+A missing DEF or LEF fails before anything is read, and so do a layout
+without any added flop, a net that the check cannot read, and a scan path
+through a cell that is not a buffer or an inverter.
+
 Not checked
 -----------
 
