@@ -397,3 +397,12 @@ estimate.
      -
      -
      -
+   * - `B0 ECO on the routed cluster <pea_cluster_b0_eco.rst>`_
+     - eco (final)
+     - +26.7
+     - 0
+     - +10.1
+     -
+     - 0
+     - 2,710
+     - 19,320, 2,140 taps and 77,089 fill

@@ -1,0 +1,159 @@
+B0 ECO on the routed cluster
+============================
+
+B0 closes a predicated data memory write when the PE's compare flag is
+clear. The change was made by ``make b0-eco`` on A0's routed cluster
+(``build/pea_cluster/final.odb``, 19,304 cells, setup +26.7 ps and hold
++10.1 ps in the flow's own report), and the result was written to
+``build/pea_cluster_b0/``. Each PE got four cells in its B0 room: the flop
+``write_allowed_s2``, a NAND2 of ``rd_out[63]`` and the flag's QN in front
+of it, an inverter behind it, and an AND2 in front of ``dm_we_s3``. The
+flop sits on the clock leaf of ``dm_we_s2`` and follows it in its scan
+chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PE
+     - Clock leaf
+     - Chain
+     - Next element
+   * - 0
+     - ``clknet_leaf_18__0336_`` (19 flops in A0)
+     - 16 (132 flops)
+     - ``product_sum[8]``
+   * - 1
+     - ``clknet_leaf_6__0336_`` (24 flops)
+     - 11 (132 flops)
+     - ``operand_b[1]``
+   * - 2
+     - ``clknet_leaf_46__0336_`` (24 flops)
+     - 15 (131 flops)
+     - ``register_file[0][2]``
+   * - 3
+     - ``clknet_leaf_90__0336_`` (24 flops)
+     - 9 (131 flops)
+     - ``dst_s4[2]``
+
+The script's counts (``reports/eco_b0/eco.txt``)::
+
+    cells added 16
+    cells moved 0
+    cells resized 0
+    cells removed 0
+    nets rerouted 40 (wires removed by the ECO)
+    fill removed 0, added 3920
+    cells added or moved 16 (at most 150)
+    new paths: worst setup slack 128.02 ps, worst hold slack 14.56 ps
+
+The rooms held no fill, since the floorplan's blockage had kept the fill
+out, so the 3,920 fill cells are the rest of the four rooms after the new
+cells. Sign-off counts 56 nets rerouted: the 40 above (16 of them new) and
+16 more that the router rewired beside them, as a comparison of the two
+DEFs shows. The whole ECO, detailed route included, took 21 s.
+
+First try and fix
+-----------------
+
+The first version cut the chain at the next element's scan input. In PE3
+that input sat behind a hold buffer (``hold6856``), which then fed the new
+flop instead, and the next element (``dst_s4[2]``, on a clock leaf 24 ps
+later) took the bit straight from the new flop::
+
+    pe[3].u_pe.write_allowed_s2$_DFF_P_ -> pe[3].u_pe.dst_s4[2]$_DFF_P_/SI   hold 8.89 ps (fast)
+
+That was under the flow's 10 ps hold margin. The script now follows the
+scan path back from the next element through buffers and cuts it where it
+leaves ``dm_we_s2``, so the new flop takes its bit from ``dm_we_s2`` on
+the same leaf and the hold buffers stay in front of the next element. The
+same path then read 22.3 ps, and the worst new hold path 14.6 ps.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - B0
+   * - Cells placed (sign-off ``placed_cells``)
+     - 19,304
+     - 19,320
+   * - Flow setup, extracted (worst of SS and FF)
+     - +26.71 ps
+     - +26.72 ps
+   * - Flow hold at FF
+     - +10.09 ps
+     - +10.09 ps
+   * - Sign-off setup
+     - +76.4 ps
+     - +77.0 ps
+   * - Sign-off hold
+     - +14.3 ps
+     - +14.3 ps
+   * - Router violations, wiring faults
+     - 0, 0
+     - 0, 0
+   * - Clock skew at SS (registers)
+     - 31.0 ps
+     - 31.1 ps
+
+A0's sign-off figures are those of the cluster's fourth whole sign-off run.
+
+Equivalence, with ``scan_en`` and ``scan_mode`` held at 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Against
+     - Verdict
+   * - B0 ``final.v`` (``make b0-equivalence``)
+     - patched RTL
+     - EQUIVALENT
+   * - A0 ``final.v`` (``make equivalence PROOF_STAGE=final``)
+     - A0 RTL
+     - EQUIVALENT
+   * - B0 ``final.v``
+     - A0 RTL
+     - NOT-EQUIVALENT, as it should be
+
+``make eco-flops`` passes for all four flops, ``make check-chains`` on
+B0's DEF and chain list holds every chain rule (128 to 134 flops, 2,615
+in all), and ``make scan-shift-pea_cluster_b0`` shifts all 20 chains,
+chains 9, 11, 15 and 16 one flop longer than in A0.
+
+Sign-off
+--------
+
+The whole run of ``signoff/pea_cluster_b0.toml`` was made with a stand-in
+design description in the build folder, which names the patched RTL and
+A0's unchanged testbench, since the B0 description and bench were not
+there yet::
+
+    PASS  frozen       7 of 7 items passed, 121 s
+            note: clock_tree: frozen.except allows 4 changes
+    PASS  equiv        6 of 6 items passed, 306 s
+    PASS  rtl          6 of 6 items passed, 508 s
+    PASS  slack        36 of 36 items passed, 711 s
+    PASS  drc          3 of 3 items passed, 1225 s
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail die_area_um2: 9823.1 (at most 9400)
+    SIGNOFF FAIL pea_cluster_b0 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, goals, record
+
+Layout, timing, power, IR drop, DRC, LVS and both logic comparisons pass,
+as do the goals on cells added (16), moved (0) and their sum. The
+outline goal fails as it does for A0. The bench fails ``load_run_offload``
+and ``predicate``, because A0's bench expects every predicated write to
+land, and coverage, mutants and the gate-level runs fail with it. The
+record check wants a row of a run with ``--record``.
+
+Not checked
+-----------
+
+The B0 bench (``+test=predicate_b0``) has not run, and the B0 top
+(``signoff/pea_top_b0.toml``, ``make b0-top-gds``) was not built, since
+no routed A0 top was at hand. The rebuilt B0 GDS differs in its bytes from
+the one this run judged, so the cluster's run must be repeated before the
+top's ``levels`` check can find it.
