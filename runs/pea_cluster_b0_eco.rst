@@ -130,7 +130,8 @@ Sign-off
 The whole run of ``signoff/pea_cluster_b0.toml`` was made with a stand-in
 design description in the build folder, which names the patched RTL and
 A0's unchanged testbench, since the B0 description and bench were not
-there yet::
+there yet. It was made twice, with the same verdict, the second time on
+the GDS that the committed script and rules give::
 
     PASS  frozen       7 of 7 items passed, 121 s
             note: clock_tree: frozen.except allows 4 changes
@@ -138,22 +139,21 @@ there yet::
     PASS  rtl          6 of 6 items passed, 508 s
     PASS  slack        36 of 36 items passed, 711 s
     PASS  drc          3 of 3 items passed, 1225 s
-    FAIL  goals        3 of 4 items passed, 0 s
-            fail die_area_um2: 9823.1 (at most 9400)
-    SIGNOFF FAIL pea_cluster_b0 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, goals, record
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail die_area_um2: 9823.1 (at most 9400) [open: the B0 cluster keeps the A0 outline ...]
+    SIGNOFF FAIL pea_cluster_b0 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, record; open: goals
 
 Layout, timing, power, IR drop, DRC, LVS and both logic comparisons pass,
 as do the goals on cells added (16), moved (0) and their sum. The
-outline goal fails as it does for A0. The bench fails ``load_run_offload``
-and ``predicate``, because A0's bench expects every predicated write to
-land, and coverage, mutants and the gate-level runs fail with it. The
-record check wants a row of a run with ``--record``.
+outline goal fails as it does for A0 and stands in ``signoff/pending``.
+The bench fails ``load_run_offload`` and ``predicate``, because A0's bench
+expects every predicated write to land, and coverage, mutants and the
+gate-level runs fail with it. The record check wants a row of a run with
+``--record``.
 
 Not checked
 -----------
 
 The B0 bench (``+test=predicate_b0``) has not run, and the B0 top
 (``signoff/pea_top_b0.toml``, ``make b0-top-gds``) was not built, since
-no routed A0 top was at hand. The rebuilt B0 GDS differs in its bytes from
-the one this run judged, so the cluster's run must be repeated before the
-top's ``levels`` check can find it.
+no routed A0 top was at hand.
