@@ -156,4 +156,7 @@ Not checked
 
 The B0 bench (``+test=predicate_b0``) has not run, and the B0 top
 (``signoff/pea_top_b0.toml``, ``make b0-top-gds``) was not built, since
-no routed A0 top was at hand.
+no routed A0 top was at hand. The top's B0 configuration was only run
+early, on the top's synthesized netlist with the B0 cluster's timing
+views, where its constraint checks pass (``constrained``, ``exceptions``
+and ``sdc``, 43 items).
