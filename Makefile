@@ -247,3 +247,4 @@ clean:
 include ci.mk
 include checks.mk
 include b0.mk
+include eco.mk
