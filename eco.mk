@@ -7,13 +7,6 @@ B0_SOURCE_DIR := build/b0
 B0_RTL_DIR := $(B0_SOURCE_DIR)/rtl
 B0_RTL_FILES := $(sort $(foreach module,$(RTL_MODULES_pea_cluster),$(B0_RTL_DIR)/$(module).v))
 
-# The patched sources come from b0-sources. Until its own include is in
-# place, this stand-in only insists that the copy is there.
-ifeq ($(wildcard b0.mk),)
-b0-sources:
-	@test -f $(B0_RTL_DIR)/pea_pe.v || { echo "b0-sources: no patched RTL in $(B0_RTL_DIR)"; exit 1; }
-endif
-
 # Make calls on the B0 folder: the cluster's settings, the patched RTL.
 # The B0 layout is made by the ECO alone, never by the stages before it.
 B0_MAKE = $(MAKE) --no-print-directory BLOCK=pea_cluster NUM_PE= BUILD_DIR=$(B0_BUILD_DIR) \
