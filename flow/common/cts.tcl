@@ -78,6 +78,32 @@ proc driver_of {net} {
   return ""
 }
 
+proc input_net {inst} {
+  foreach input [$inst getITerms] {
+    if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
+      return [$input getNet]
+    }
+  }
+  return ""
+}
+
+proc memory_between {x0 y0 x1 y1 own} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst eq $own || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    # The pin lies a little inside its memory's edge, which a memory
+    # stacked beside it shares, so the edges are left out of the test
+    set box [$inst getBBox]
+    set edge [expr {[[ord::get_db_block] getDbUnitsPerMicron] / 2}]
+    if {[$box xMin] + $edge < max($x0, $x1) && [$box xMax] - $edge > min($x0, $x1) &&
+        [$box yMin] + $edge < max($y0, $y1) && [$box yMax] - $edge > min($y0, $y1)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -117,36 +143,70 @@ foreach entry $memory_clocks {
   if {$nearest eq ""} {
     error "cts: no leaf of [$root getName] for [[$iterm getInst] getName]"
   }
-  set feed ""
-  foreach input [$nearest getITerms] {
-    if {[$input getIoType] eq "INPUT" && [$input getNet] ne "NULL"} {
-      set feed [$input getNet]
+  set feed [input_net $nearest]
+
+  # Fed beside the leaf buffer, a memory came one buffer and its 25 fF pin
+  # after the flops of that leaf (18 ps at SS), and hold repair paid for it
+  # at every memory input. Its buffer now stands beside a tree buffer
+  # memory_clock_levels_up levels above the leaves, the nearest one with no
+  # other memory between it and the pin and within memory_clock_reach, and
+  # shares that buffer's feed. Only a buffer input is added to the net
+  # above, and the memory buffer drives the wire to the pin. Across a
+  # memory column that wire cost the slot table 100 ps.
+  set beside $nearest
+  set reach [expr {round($memory_clock_reach * $dbu)}]
+  set level_buffers [lmap leaf [dict get $leaves $root] {driver_of $leaf}]
+  for {set level 0} {$level < $memory_clock_levels_up} {incr level} {
+    set level_buffers [lsort -unique [lmap buffer $level_buffers {
+      set driver [driver_of [input_net $buffer]]
+      expr {$driver ne "" && [string match clkbuf_* [$driver getName]] ? $driver : [continue]}
+    }]]
+  }
+  set best ""
+  foreach buffer $level_buffers {
+    lassign [centre [$buffer getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > $reach || [memory_between $x $y $pin_x $pin_y [$iterm getInst]]} {
+      continue
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
     }
   }
+  if {$memory_clock_levels_up > 0 && $best ne ""} {
+    set beside $best
+    set feed [input_net $best]
+  }
   $iterm connect $feed
+  lassign [centre [$beside getBBox]] x y
 
-  # In front of the pin, past the memory's halo, and on the first ground
-  # strap towards the logic. The buffer is the largest load on its rails,
-  # which end at the halo; beside the halo, 3.8 um of M1 rail from the
-  # nearest strap, it made the cluster's worst static drop (1.13% on VSS).
-  set memory_box [[$iterm getInst] getBBox]
-  set reach [expr {round(($macro_halo + 0.5) * $dbu)}]
-  if {$pin_x < ([$memory_box xMin] + [$memory_box xMax]) / 2} {
-    set x [expr {[$memory_box xMin] - $reach}]
-    set straps [lmap strap $ground_straps {expr {$strap <= $x ? $strap : [continue]}}]
-    if {[llength $straps] > 0} {
-      set x [lindex $straps end]
-    }
-  } else {
-    set x [expr {[$memory_box xMax] + $reach}]
-    set straps [lmap strap $ground_straps {expr {$strap >= $x ? $strap : [continue]}}]
-    if {[llength $straps] > 0} {
-      set x [lindex $straps 0]
+  # Fed from the leaf's own feed, the buffer stands in front of the pin,
+  # past the memory's halo, on the first ground strap towards the logic.
+  # There it is the largest load on rails that end at the halo, and 3.8 um
+  # of M1 rail from the nearest strap it made the worst static drop (1.13%
+  # on VSS).
+  if {$beside eq $nearest} {
+    set memory_box [[$iterm getInst] getBBox]
+    set halo_reach [expr {round(($macro_halo + 0.5) * $dbu)}]
+    set y $pin_y
+    if {$pin_x < ([$memory_box xMin] + [$memory_box xMax]) / 2} {
+      set x [expr {[$memory_box xMin] - $halo_reach}]
+      set straps [lmap strap $ground_straps {expr {$strap <= $x ? $strap : [continue]}}]
+      if {[llength $straps] > 0} {
+        set x [lindex $straps end]
+      }
+    } else {
+      set x [expr {[$memory_box xMax] + $halo_reach}]
+      set straps [lmap strap $ground_straps {expr {$strap >= $x ? $strap : [continue]}}]
+      if {[llength $straps] > 0} {
+        set x [lindex $straps 0]
+      }
     }
   }
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set buffer [insert_buffer -buffer_cell $cts_memory_buffer -load_pins [get_pins $pin_name] \
-    -location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clock_memory -net_name clock_memory]
   puts "cts: $pin_name behind [get_full_name $buffer], fed from [$feed getName]"
 }
@@ -194,7 +254,8 @@ foreach row [$block getRows] {
 set reach [expr {round($tree_buffer_strap_reach * $dbu)}]
 set snapped 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] && ![string match clock_branch* [$inst getName]]} {
+  if {![string match clkbuf_* [$inst getName]] && ![string match clock_branch* [$inst getName]] &&
+      ![string match clock_memory* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]

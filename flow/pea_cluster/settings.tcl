@@ -63,18 +63,23 @@ set cts_buffer_distance 40
 set cts_branch_buffer BUFx4_ASAP7_75t_R
 set cts_memory_buffer BUFx6f_ASAP7_75t_R
 set memory_clock_strap_layer M5
+set memory_clock_levels_up 1
+set memory_clock_reach 50
 set tree_buffer_strap_reach 2.7
 set hold_margin 10
 
 # Routing
 set min_routing_layer M2
+set route_repair_rounds 4
 set max_routing_layer M5
 set filler_cells {FILLER*}
 
 # Targets held by flow/check_floorplan.tcl. The placed block is held to the
-# growth that the outline was sized with. The first routed run grew by 16%
-# and missed the target at 48.9%, which the outline has yet to follow.
+# growth measured from placement to the routed block, 2,357 to 2,707 um2 of
+# cells and taps on the 95.742 x 102.6 um cluster (1.15). The 1.25 taken
+# before any block was routed passed that placement at 53.2%, while it
+# routed at 48.9%.
 set utilization_target 53.0
 set utilization_tolerance 3.0
-set utilization_growth 1.25
+set utilization_growth 1.15
 set scan_exceptions {}
