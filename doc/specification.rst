@@ -515,6 +515,21 @@ ever made up to fill the chain's latency. The offload is complete, and
 Sizes and margins
 -----------------
 
+Cell counts
+~~~~~~~~~~~
+
+The plan estimated 26,000 cells for a cluster and 14,000 for the top's own
+logic. The planned sizes are now the measured ones. The cluster at
+``NUM_PE`` = 4 synthesizes to 14,006 cells and routes at about 19,300
+cells and 2,140 taps, most of the growth being hold buffers in front of the
+memories and the clock tree. The top synthesizes to about 37,100 cells,
+because the data flow needs storage that the estimate left out: the egress
+FIFO, the taps' equalizing delays and the issue table (see "Top
+floorplan"). The sign-off size check allows 1.5 times a locked count of
+52,000 cells for the cluster and 28,000 for the top, twice the plan's
+estimates, since synthesis settings alone move a count by half. Both
+netlists are well inside these bounds.
+
 Egress FIFO
 ~~~~~~~~~~~
 
