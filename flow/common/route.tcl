@@ -18,6 +18,46 @@ if {[detailed_route_num_drvs] > 0} {
   detailed_route -output_drc $report_dir/drc.rpt -verbose 1
 }
 
+# What the router leaves after its passes is a few nets locked against each
+# other where wires leave the stack gaps, and its repair passes only shift
+# them around. The nets of each marker lose their wires and are routed
+# again, which settles most of them, for at most route_repair_rounds rounds.
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set handle [open $report]
+  set nets {}
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  close $handle
+  return $nets
+}
+
+for {set round 1} {$round <= $route_repair_rounds && [detailed_route_num_drvs] > 0} {incr round} {
+  set nets [marker_nets $report_dir/drc.rpt]
+  if {[llength $nets] == 0} {
+    error "route: [detailed_route_num_drvs] violations, but $report_dir/drc.rpt names no net"
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "route: round $round takes up the wires of [llength $nets] nets"
+  detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+}
+
 # The kit's LEF has no antenna rules, so the check counts none; a rule
 # that a later kit brings is repaired with metal bridges
 set antennas [check_antennas -report_file $report_dir/antenna.rpt]
