@@ -1,8 +1,9 @@
 # Cluster layout settings, by stage
 
-# Floorplan: die and core are one, with no ring
-set die_width 95.742
-set die_height 102.6
+# Floorplan: die and core are one, with no ring. At 9,399 um2 the die is
+# sized for 53% of the core less the memories in the routed block.
+set die_width 93.582
+set die_height 100.44
 set site asap7sc7p5t
 set centre_width 16.0
 set macro_halo 1.0
