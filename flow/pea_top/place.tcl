@@ -103,20 +103,25 @@ buffer_ports -inputs
 buffer_ports -outputs
 
 # The east synchronizer's reset crosses the whole spine within its bound,
-# on repeaters of its own
-proc reset_loads {net unit} {
+# on repeaters of its own. Its loads are found through the buffers and
+# inverter pairs that placement may have put on the net.
+proc reset_loads {net unit {inverted 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
     set inst [$iterm getInst]
+    set cell [get_lib_cells */[[$inst getMaster] getName]]
     if {[string match "$unit.*" [$inst getName]]} {
+      if {$inverted} {
+        error "place: [$inst getName] takes the reset inverted"
+      }
       lappend found $iterm
-    } elseif {[get_property [get_lib_cells */[[$inst getMaster] getName]] is_buffer]} {
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
-          lappend found {*}[reset_loads [$output getNet] $unit]
+          lappend found {*}[reset_loads [$output getNet] $unit [expr {$inverted ^ [get_property $cell is_inverter]}]]
         }
       }
     }
