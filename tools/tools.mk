@@ -12,8 +12,9 @@ SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
 # Layout: one script a stage, run to its end
 LAYOUT_RUN = $(LAYPNR) -no_splash -exit
 
-# Settings of the layout tool's own, sourced by flow/common/setup.tcl after the constraints
-LAYOUT_HOOK := tools/layout_hook.tcl
+# Settings of the layout tool's own, sourced by flow/common/setup.tcl after the
+# constraints. A level with a file of its own sources the shared one from it.
+LAYOUT_HOOK := $(firstword $(wildcard tools/layout_hook_$(BLOCK).tcl) tools/layout_hook.tcl)
 export LAYOUT_HOOK
 
 # Equivalence of a netlist against the RTL. The checker wants a real
@@ -38,7 +39,7 @@ PROOF_CONTROL_RULE = $(if $(filter synth floorplan pdn scan place,$(PROOF_STAGE)
 
 # Files whose change redoes a stage
 SYNTH_TOOL_FILES := $(SYNTH_SCRIPT)
-LAYOUT_TOOL_FILES := $(LAYOUT_HOOK)
+LAYOUT_TOOL_FILES := $(sort tools/layout_hook.tcl $(LAYOUT_HOOK))
 
 # The team's tools must be installed; continuous integration checks first
 TEAM_TOOLS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
