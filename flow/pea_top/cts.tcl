@@ -182,9 +182,11 @@ load_clocked_constraints
 estimate_parasitics -placement
 report_tree $report_dir/clock_tree.txt $group_pins $exchange
 
-# Repair: setup at the slow corner, then hold at the fast one
+# Setup repair at the slow corner. Hold waits for the global route, since
+# the delay lines are trimmed again there and move each leaf by up to a
+# buffer, and the routes are slower than the placement's estimate: of the
+# hold buffers put in here, about half had no miss left to mend at the end.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
