@@ -406,3 +406,39 @@ estimate.
      -
      -
      - 12 of 12 runs pass at each level
+   * - `Routed top before the buffer changes <pea_top_buffers.rst>`_
+     - final
+     - -32.5
+     - -169.6
+     - +9.98
+     - 2 edges after repair
+     - 0
+     - 9,226
+     - 62,490
+   * - `Routed top without crosstalk buffering <pea_top_buffers.rst>`_
+     - final
+     - -20.9
+     - -50.6
+     - +2.65
+     - 3 edges after repair
+     - 0
+     - 8,366
+     - 51,711
+   * - `Routed top, hold repaired from the global route on <pea_top_buffers.rst>`_
+     - final
+     - -21.9
+     - -55.7
+     - +2.44
+     - 1 edge after repair
+     - 0
+     - 8,198
+     - 49,414
+   * - `Flat timing of that array, SS and FF <pea_top_buffers.rst>`_
+     - flat timing
+     - +68.7
+     - 0
+     - +3.6 at FF (skew 60.4 at SS, 45.0 at FF)
+     -
+     -
+     -
+     -
