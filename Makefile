@@ -246,3 +246,4 @@ clean:
 # Continuous integration
 include ci.mk
 include checks.mk
+include signoff.mk

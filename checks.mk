@@ -19,14 +19,16 @@ SCAN_CLOCKS_pea_top := core_clk cfg_clk
 SCAN_BLOCK_pea_top := pea_cluster
 SCAN_NETLIST_pea_cluster ?= build/pea_cluster/$(SCAN_STAGE).v
 SCAN_NETLIST_pea_top ?= build/pea_top/$(SCAN_STAGE).v
+SCAN_CHAINS_pea_cluster ?= build/pea_cluster/scan_chains.txt
+SCAN_CHAINS_pea_top ?= build/pea_top/scan_chains.txt
 
 scan_block_options = $(if $(SCAN_BLOCK_$(1)),--block $(SCAN_BLOCK_$(1)) \
-  --block-netlist $(SCAN_NETLIST_$(SCAN_BLOCK_$(1))) --block-chains build/$(SCAN_BLOCK_$(1))/scan_chains.txt)
+  --block-netlist $(SCAN_NETLIST_$(SCAN_BLOCK_$(1))) --block-chains $(SCAN_CHAINS_$(SCAN_BLOCK_$(1))))
 
 $(addprefix scan-shift-,$(CHECK_LEVELS)): scan-shift-%:
 	mkdir -p $(CHECKS_DIR)/scan_shift_$*
 	python3 checks/scan_shift.py --out $(CHECKS_DIR)/scan_shift_$* --top $* \
-	  --netlist $(SCAN_NETLIST_$*) --chains build/$*/scan_chains.txt $(call scan_block_options,$*) \
+	  --netlist $(SCAN_NETLIST_$*) --chains $(SCAN_CHAINS_$*) $(call scan_block_options,$*) \
 	  --models $(CELL_MODELS) --macro-models $(SIM_MACROS) $(addprefix --clock ,$(SCAN_CLOCKS_$*)) \
 	  --high scan_en --high scan_mode --testbench checks/scan_shift_tb.sv > $(CHECKS_DIR)/scan_shift_$*/chains.txt
 	$(call CHECK_SIM,$(CHECKS_DIR)/scan_shift_$*/files.f,scan_shift_tb) > $(CHECKS_DIR)/scan_shift_$*/sim.log 2>&1; \

@@ -1,0 +1,159 @@
+# Whole sign-off (make signoff): every level of each revision to GDS, the
+# sign-off command at each level, then the project's own checks
+
+REVISIONS ?= A0 B0
+SIGNOFF_DIR := build/signoff
+STEP_DIR := $(SIGNOFF_DIR)/steps
+SIGNOFF_STEP = python3 $(FLOW_DIR)/signoff_step.py --folder $(STEP_DIR)
+STEP_MAKE = $(MAKE) --no-print-directory -j1
+
+SIGNOFF_CONFIG_pea_cluster ?= signoff/pea_cluster.toml
+SIGNOFF_CONFIG_pea_top ?= signoff/pea_top.toml
+SIGNOFF_CONFIG_pea_cluster_b0 ?= signoff/pea_cluster_b0.toml
+SIGNOFF_CONFIG_pea_top_b0 ?= signoff/pea_top_b0.toml
+
+# Cores: 15 in all. The A0 cluster is laid out first and alone, since every
+# other level starts from it. Then three lanes run side by side, each one
+# step at a time: layouts and the ECO, sign-off runs, own checks. Sign-off
+# runs go one at a time because the top's takes most of the memory.
+SIGNOFF_FIRST_THREADS ?= 14
+SIGNOFF_LAYOUT_THREADS ?= 4
+SIGNOFF_JOBS ?= 8
+SIGNOFF_CHECK_THREADS ?= 3
+SIGNOFF_PARALLEL ?= 3
+
+LAYOUT_THREADS = THREADS=$(SIGNOFF_LAYOUT_THREADS)
+CHECK_SETTINGS = THREADS=$(SIGNOFF_CHECK_THREADS) CHECK_THREADS=$(SIGNOFF_CHECK_THREADS)
+
+# B0: the ECO on the routed A0 cluster and the top around it. These targets
+# and folders belong to the ECO's make include.
+B0_SOURCE_TARGETS ?= b0-sources
+B0_CLUSTER_TARGETS ?= eco-b0
+B0_TOP_TARGETS ?= top-b0
+B0_RTL_DIR ?= build/b0/rtl
+B0_CLUSTER_BUILD ?= build/pea_cluster_b0
+B0_TOP_BUILD ?= build/pea_top_b0
+B0_CLUSTER_STAGE ?= final
+B0_TOP_SETTINGS ?= BUILD_DIR=$(B0_TOP_BUILD) CLUSTER_BUILD=$(B0_CLUSTER_BUILD)
+
+# Own checks of each revision. The floorplan and chain rules run on A0
+# alone, because the ECO fills the B0 rooms that the floorplan rules look
+# for and leaves the placement and chains as they were.
+A0_CHECKS := $(CHECKS)
+B0_CHECKS ?= scan-shift-pea_cluster scan-shift-pea_top reset-x-rtl slvt-share-pea_cluster slvt-share-pea_top ir-sum
+B0_CHECK_SETTINGS = CHECKS_DIR=build/checks_b0 IR_REPORT_DIR=$(SIGNOFF_DIR)/b0 \
+  RESET_RTL_FILES='$(B0_RTL_DIR)/*.v' \
+  SCAN_NETLIST_pea_cluster=$(B0_CLUSTER_BUILD)/$(B0_CLUSTER_STAGE).v SCAN_NETLIST_pea_top=$(B0_TOP_BUILD)/final.v \
+  SCAN_CHAINS_pea_top=$(B0_TOP_BUILD)/scan_chains.txt \
+  SLVT_LAYOUT_pea_cluster=$(B0_CLUSTER_BUILD)/$(B0_CLUSTER_STAGE).def SLVT_LAYOUT_pea_top=$(B0_TOP_BUILD)/final.def
+
+# What each check reads, as steps of its own revision
+CHECK_NEEDS_scan-shift-pea_cluster := cluster_layout
+CHECK_NEEDS_scan-shift-pea_top := cluster_layout top_layout
+CHECK_NEEDS_reset-x-netlist := cluster_layout top_layout
+CHECK_NEEDS_slvt-share-pea_cluster := cluster_layout
+CHECK_NEEDS_slvt-share-pea_top := top_layout
+CHECK_NEEDS_floorplan-pea_cluster := cluster_layout
+CHECK_NEEDS_chains-pea_cluster := cluster_layout
+CHECK_NEEDS_reset-x-rtl_b0 := sources
+CHECK_AFTER_ir-sum := cluster_signoff top_signoff
+
+# step, steps that must have passed, steps that must have run, command,
+# and a word if the step is judged by the sign-off verdict
+define signoff_step
+$(STEP_DIR)/$(1).status: $(foreach step,$(2) $(3),$(STEP_DIR)/$(step).status) | $(STEP_DIR)
+	@$(SIGNOFF_STEP) --step $(1) --needs "$(2)" --after "$(3)" $(if $(5),--verdict) -- $(4)
+
+SIGNOFF_STEPS += $(1)
+endef
+
+$(STEP_DIR):
+	mkdir -p $@
+
+# A0
+$(eval $(call signoff_step,a0_cluster_layout,,,\
+  $(STEP_MAKE) final gds abstract BLOCK=pea_cluster THREADS=$(SIGNOFF_FIRST_THREADS)))
+
+ifneq ($(filter A0,$(REVISIONS)),)
+$(eval $(call signoff_step,a0_cluster_signoff,a0_cluster_layout,,\
+  $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_cluster) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_cluster,verdict))
+$(eval $(call signoff_step,a0_top_layout,a0_cluster_layout,,\
+  $(STEP_MAKE) final gds BLOCK=pea_top $(LAYOUT_THREADS)))
+$(eval $(call signoff_step,a0_top_signoff,a0_top_layout,a0_cluster_signoff,\
+  $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_top) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_top,verdict))
+$(eval $(call signoff_step,a0_flat_timing,a0_top_layout,,\
+  $(STEP_MAKE) flat-timing BLOCK=pea_top $(CHECK_SETTINGS)))
+$(eval $(call signoff_step,a0_clocks,a0_top_layout,,\
+  $(STEP_MAKE) clocks BLOCK=pea_top $(CHECK_SETTINGS)))
+$(foreach check,$(A0_CHECKS),$(eval $(call signoff_step,a0_$(check),\
+  $(addprefix a0_,$(CHECK_NEEDS_$(check))),$(addprefix a0_,$(CHECK_AFTER_$(check))),\
+  $(STEP_MAKE) $(check) $(CHECK_SETTINGS))))
+endif
+
+# B0. The IR sum finds the B0 reports under the level names it expects.
+ifneq ($(filter B0,$(REVISIONS)),)
+$(eval $(call signoff_step,b0_sources,,,\
+  $(STEP_MAKE) $(B0_SOURCE_TARGETS)))
+$(eval $(call signoff_step,b0_cluster_layout,a0_cluster_layout b0_sources,,\
+  $(STEP_MAKE) $(B0_CLUSTER_TARGETS) $(LAYOUT_THREADS)))
+$(eval $(call signoff_step,b0_cluster_signoff,b0_cluster_layout,,\
+  $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_cluster_b0) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_cluster_b0,verdict))
+$(eval $(call signoff_step,b0_top_layout,b0_cluster_layout,,\
+  $(STEP_MAKE) $(B0_TOP_TARGETS) $(LAYOUT_THREADS)))
+$(eval $(call signoff_step,b0_top_signoff,b0_top_layout,b0_cluster_signoff,\
+  $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_top_b0) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_top_b0,verdict))
+$(eval $(call signoff_step,b0_flat_timing,b0_top_layout,,\
+  $(STEP_MAKE) flat-timing BLOCK=pea_top $(B0_TOP_SETTINGS) $(CHECK_SETTINGS)))
+$(eval $(call signoff_step,b0_clocks,b0_top_layout,,\
+  $(STEP_MAKE) clocks BLOCK=pea_top $(B0_TOP_SETTINGS) $(CHECK_SETTINGS)))
+$(foreach check,$(B0_CHECKS),$(eval $(call signoff_step,b0_$(check),\
+  $(addprefix b0_,$(CHECK_NEEDS_$(check)) $(CHECK_NEEDS_$(check)_b0)),$(addprefix b0_,$(CHECK_AFTER_$(check))),\
+  $(STEP_MAKE) $(check) $(CHECK_SETTINGS) $(B0_CHECK_SETTINGS))))
+
+$(SIGNOFF_DIR)/b0:
+	mkdir -p $@
+	ln -sfn ../pea_cluster_b0 $@/pea_cluster
+	ln -sfn ../pea_top_b0 $@/pea_top
+
+$(STEP_DIR)/b0_ir-sum.status: | $(SIGNOFF_DIR)/b0
+endif
+
+# Lanes, in the order their steps start. Each step waits for the one
+# before it in its lane, and every lane waits for the A0 cluster.
+LANE_LAYOUT := b0_sources b0_cluster_layout a0_top_layout b0_top_layout
+LANE_SIGNOFF := a0_cluster_signoff b0_cluster_signoff a0_top_signoff b0_top_signoff
+LANE_CHECKS := $(addprefix a0_,reset-fanout reset-x-rtl scan-shift-pea_cluster slvt-share-pea_cluster floorplan-pea_cluster \
+    chains-pea_cluster) \
+  $(addprefix b0_,reset-x-rtl scan-shift-pea_cluster slvt-share-pea_cluster) \
+  a0_flat_timing a0_clocks $(addprefix a0_,scan-shift-pea_top reset-x-netlist slvt-share-pea_top) \
+  b0_flat_timing b0_clocks $(addprefix b0_,scan-shift-pea_top slvt-share-pea_top) \
+  a0_ir-sum b0_ir-sum
+
+# Steps that no lane names run last in the checks lane
+lane = a0_cluster_layout $(filter $(SIGNOFF_STEPS),$(1))
+LANE_CHECKS += $(filter-out a0_cluster_layout $(LANE_LAYOUT) $(LANE_SIGNOFF) $(LANE_CHECKS),$(SIGNOFF_STEPS))
+chain = $(if $(word 2,$(1)),$(eval $(STEP_DIR)/$(word 2,$(1)).status: | $(STEP_DIR)/$(firstword $(1)).status)$(call chain,$(wordlist 2,$(words $(1)),$(1))))
+$(call chain,$(call lane,$(LANE_LAYOUT)))
+$(call chain,$(call lane,$(LANE_SIGNOFF)))
+$(call chain,$(call lane,$(LANE_CHECKS)))
+
+# Every step runs, whatever came before; the summary then fails the target
+# when a step did not pass
+signoff:
+	rm -rf $(STEP_DIR)
+	mkdir -p $(STEP_DIR)
+	-$(MAKE) --no-print-directory -k -j$(SIGNOFF_PARALLEL) signoff-steps
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-steps: $(foreach step,$(SIGNOFF_STEPS),$(STEP_DIR)/$(step).status)
+
+signoff-summary:
+	@for step in $(SIGNOFF_STEPS); do \
+	  cat $(STEP_DIR)/$$step.status 2> /dev/null || echo "FAIL $$step: no status, the step did not finish"; \
+	done > $(SIGNOFF_DIR)/summary.txt; \
+	passed=$$(grep -c '^PASS ' $(SIGNOFF_DIR)/summary.txt); \
+	echo "signoff: $$passed of $(words $(SIGNOFF_STEPS)) steps passed ($(REVISIONS))" >> $(SIGNOFF_DIR)/summary.txt; \
+	echo; cat $(SIGNOFF_DIR)/summary.txt; \
+	test $$passed -eq $(words $(SIGNOFF_STEPS))
+
+.PHONY: signoff signoff-steps signoff-summary
