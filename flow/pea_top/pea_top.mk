@@ -55,7 +55,28 @@ flat-timing-%: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) | $(LOG_DIR)
 
 flat-timing: flat-timing-slow flat-timing-fast
 
-.PHONY: flat-timing
+# The cluster's Liberty view against flat timing on the worst paths into
+# and out of the clusters: setup at the slow corner, hold at the fast one.
+# The abstract session picks the pins, the flat session times them again,
+# and fails where the view shows more slack than the flat netlist.
+COMPARE_PATHS ?= 10
+COMPARE_TOLERANCE ?= 2
+COMPARE_DIR = $(REPORT_DIR)/abstract_against_flat
+COMPARE_CLUSTER_LIB = $(CLUSTER_BUILD)/pea_cluster_$*.lib
+
+abstract-against-flat-%: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) | $(LOG_DIR)
+	for view in abstract flat; do \
+	  COMPARE_VIEW=$$view COMPARE_CORNER=$* COMPARE_PATHS=$(COMPARE_PATHS) COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) \
+	    COMPARE_DIR=$(COMPARE_DIR) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) CLUSTER_LIB=$(COMPARE_CLUSTER_LIB) \
+	    FLAT_CLUSTER_NETLIST=$(CLUSTER_NETLIST) FLAT_CLUSTER_SPEF=$(FLAT_CLUSTER_SPEF) FLAT_MEMORY_LIBS="$(MEMORY_LIBS)" \
+	    $(LAYOUT_RUN) $(FLOW_DIR)/abstract_against_flat.tcl 2>&1 | tee $(LOG_DIR)/abstract_against_flat_$*_$$view.log \
+	    | grep -E '^(abstract_against_flat|pin |u_cluster)' || exit 1; \
+	done
+
+abstract-against-flat: abstract-against-flat-slow abstract-against-flat-fast
+
+.PHONY: flat-timing abstract-against-flat
 
 # GDS of the routed top with the cluster's GDS as its child, and its picture
 CLUSTER_GDS ?= $(CLUSTER_BUILD)/final.gds

@@ -1,0 +1,138 @@
+Cluster view against flat timing
+================================
+
+The top is signed off with each cluster as one cell, timed by the
+cluster's Liberty view. We checked that view against flat timing on the
+paths where it matters: the top's worst paths into and out of a cluster,
+setup at the slow corner and hold at the fast one.
+
+``make abstract-against-flat BLOCK=pea_top`` runs two timing sessions a
+corner on the routed top's netlist and SPEF with the functional
+constraints. The first links the cluster's Liberty view of that corner,
+times every signal pin of the eight copies and keeps the ten input pins
+and the ten output pins with the least slack. The second links the
+cluster's routed netlist with its SPEF on every copy, as flat timing does
+(memories with their 10% derate), and times the worst path through the
+same pins, now hierarchical ones. The target fails when the view shows
+more than 2 ps more slack than the flat netlist at any pin
+(``COMPARE_TOLERANCE``), or when an input is missing, a cell has no timing
+view or a pin has no path. The reports are in
+``build/pea_top/reports/abstract_against_flat/``.
+
+The top was laid out for this from commit b0a406d, whose layout scripts
+are those of e6fa3b1, around the cluster build of the same scripts.
+
+Results
+-------
+
+The view is pessimistic at every pin compared, at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Pins
+     - Least slack, view (ps)
+     - Least slack, flat (ps)
+     - Flat minus view (ps)
+   * - Setup at SS, into a cluster
+     - 10
+     - +26.5
+     - +103.1
+     - +58.9 to +82.5
+   * - Setup at SS, out of a cluster
+     - 10
+     - +88.9
+     - +134.3
+     - +6.5 to +135.1
+   * - Hold at FF, into a cluster
+     - 10
+     - +48.8
+     - +64.8
+     - +8.8 to +34.5
+   * - Hold at FF, out of a cluster
+     - 10
+     - +25.2
+     - +46.6
+     - +6.0 to +26.2
+
+The slow corner (``reports/abstract_against_flat/slow.txt``)::
+
+    pin                            side    abstract      flat difference  flat path
+    u_cluster0/scan_in[14]         input       26.5     103.1    +76.7  scan_in[14] -> u_cluster0/pe[0].u_pe.operand_b[15]$_DFF_P_/SI
+    u_cluster0/scan_in[17]         input       36.2     118.0    +81.8  scan_in[17] -> u_cluster0/pe[0].u_pe.product_carry[22]$_DFF_P_/SI
+    ...
+    u_cluster6/lw_out_valid        output      88.9     223.9   +135.0  u_cluster6/u_switch.west_output_valid$_DFF_P_/QN -> u_cluster5/east_input[7]$_DFFE_PP_/D
+    u_cluster7/scan_out[13]        output      96.6     134.3    +37.7  u_cluster7/pe[2].u_pe.register_file[13][5]$_DFFE_PP_/QN -> scan_out[13]
+    ...
+    u_cluster7/scan_out[8]         output     152.7     159.2     +6.5  u_cluster7/u_switch.east_output[10]$_DFF_P_/QN -> scan_out[8]
+
+The fast corner (``reports/abstract_against_flat/fast.txt``)::
+
+    u_cluster0/scan_in[19]         input       48.8      83.3    +34.5  scan_in[19] -> u_cluster0/pe[0].u_pe.write_lanes_s5[1]$_DFF_P_/SI
+    u_cluster7/ld_data[39]         input       54.5      64.8    +10.3  u_tap7.bus_data[39]$_DFF_P_/QN -> u_cluster7/load_data[39]$_DFF_P_/D
+    ...
+    u_cluster7/scan_out[16]        output      25.2      46.7    +21.5  u_cluster7/pe[2].u_pe.register_file[11][7]$_DFFE_PP_/QN -> scan_out[16]
+    u_cluster5/eg_lane1[9]         output      40.8      46.9     +6.0  u_cluster5/u_switch.egress_lane1[9]$_DFF_P_/QN -> u_tap5.egress_lanes[25]$_DFFE_PP_/D
+
+Where the difference comes from
+-------------------------------
+
+We took two paths apart with full clock reports in both sessions.
+
+``scan_in[14]`` into cluster 0 (setup, +76.7 ps). The top's constraints
+count the input budget from the mean clock arrival at the registers that
+the timer sees. With the view linked, the cluster's registers are hidden,
+and the reference register is one of the top's at 691.2 ps, against
+666.2 ps in the flat session. That accounts for 25 ps. The other 51.6 ps
+lie in the view's setup check at the pin, 177.8 ps, where the flat path
+leaves 126.2 ps between the pin and the scan flop (clock uncertainty
+taken off in both).
+
+``lw_out_valid`` from cluster 6 to cluster 5 (setup, +135.0 ps). Both ends
+are views here. The view's clock-to-output arc is 620.5 ps, where the flat
+path reaches the pin 509.9 ps after the clock pin, so 110.6 ps come from
+the launching view. The capturing view's setup check is 181.8 ps against
+140.3 ps flat, another 41.5 ps. The top's wire buffers behind the pin are
+17.6 ps faster in the view session, because the view drives them with a
+sharper edge. Part of the launch difference is the top's 5% late derate,
+which is applied to the view's arcs on top of the cluster's own
+(620.5 ps is 591 ps derated), and we have not traced the rest.
+
+The same paths on every copy differ by the same amount (``lw_out_valid``
+of clusters 2, 4, 5, 6 and 7 all by +135.0 ps), so the difference belongs
+to the view and not to the placement of a copy.
+
+The shifted reference touches the top's own port paths too. With the
+cluster flat, the top's input and output budgets count from a reference
+25 ps earlier at SS than with the view.
+
+Bad inputs
+----------
+
+The fast view given as the slow one, which makes the view optimistic::
+
+    $ make abstract-against-flat-slow BLOCK=pea_top COMPARE_CLUSTER_LIB=build/pea_cluster/pea_cluster_fast.lib \
+        COMPARE_DIR=build/checks/bad_compare
+    u_cluster7/scan_out[7]         output     389.9     166.2   -223.7  u_cluster7/pe[3].u_pe.product_sum[24]$_DFF_P_/QN -> scan_out[7]
+    abstract_against_flat: FAIL the view is optimistic by more than 2 ps at 19 pins (u_cluster0/scan_in[19] u_cluster0/scan_in[17] u_cluster0/scan_in[14] u_cluster0/scan_in[15] u_cluster0/scan_in[12])
+    make: *** [flow/pea_top/pea_top.mk:68: abstract-against-flat-slow] Error 1
+
+A view that is not there::
+
+    $ make abstract-against-flat-fast BLOCK=pea_top COMPARE_CLUSTER_LIB=build/pea_cluster/pea_cluster_ff.lib \
+        COMPARE_DIR=build/checks/bad_compare
+    abstract_against_flat: FAIL cannot read build/pea_cluster/pea_cluster_ff.lib
+
+While the script was written, a session whose cell libraries were not
+found linked every standard cell as an empty box with only a warning, and
+timed the rest. The script now counts the cells without a timing view and
+fails on any.
+
+Not checked
+-----------
+
+Only the functional mode was compared, on the ten worst pins of each side
+at each corner. Setup at FF, hold at SS and the typical view were not
+compared, nor was B0. The memories keep their typical views with the 10%
+derate, so every figure here that involves a memory is an estimate.
