@@ -246,4 +246,8 @@ clean:
 # Continuous integration
 include ci.mk
 include checks.mk
+
+# The whole sign-off makes a step of every own check, so it is included
+# after every file that adds to CHECKS
 include signoff.mk
+include handoff.mk

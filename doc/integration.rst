@@ -59,7 +59,8 @@ Pins
 ----
 
 The pin order on each edge is set by the top-level floorplan script and
-can be read from the hand-off LEF. The groups from south to north are:
+is listed in ``pin_order.txt`` with the hand-off views. The groups from
+south to north are:
 
 .. list-table::
    :header-rows: 1
@@ -98,4 +99,88 @@ Scan chains 0 to 19 thread chain ``k`` of clusters 0 to 7 in turn and are
 about 1,000 flops long at most. The top's own ``core_clk`` registers are on
 chains 20 to 30 and its ``cfg_clk`` registers on chain 31. Chains that
 cross from one clock tree to another hold a lockup latch. A chain's length
-and order are listed with the hand-off views.
+and order are listed in ``scan_chains.txt`` with the hand-off views.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of each revision (A0, and B0 once its
+ECO is built) and level in ``build/handoff/<revision>/<level>/``. Views
+that the flow has already built are copied, and the rest are made from
+the final database by make rules, so the folder always matches one
+routed database. Each Liberty view, and each SPEF of the top, is written
+in a session that loads its corner alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Used for
+   * - ``<level>.odb``, ``<level>.def``
+     - the final database and its DEF
+     - ECOs, and reading pin and blockage shapes
+   * - ``<level>.gds``
+     - the layout; the top's holds the cluster's GDS as the child of
+       each cluster instance, and the memories are empty cells
+     - the chip's GDS merge, DRC and LVS
+   * - ``<level>.lef``
+     - outline, signal pins, the M5 straps as ``VDD`` and ``VSS`` pins,
+       and every layer that the block uses blocked over its whole area
+     - placing and routing the level above
+   * - ``pea_cluster_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing view of the cluster at SS, TT and FF
+     - timing the top with the cluster as one cell
+   * - ``<level>.v``
+     - netlist without supply pins, taps and fill
+     - timing and simulation
+   * - ``<level>.pg.v``
+     - netlist with ``VDD`` and ``VSS`` on every cell, taps and fill
+       included
+     - LVS
+   * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of the routed block, extracted at each corner
+     - timing with the netlist, flat or with the cluster's view
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - the constraints of each mode as the timer reads them on the routed
+       block, written out as plain SDC (the files in ``constraints/``
+       source the sign-off helper)
+     - timing the block in the chip's modes
+   * - ``pin_order.txt``
+     - every signal pin with its edge, order along that edge, layer and
+       centre
+     - checking the pin plan of the level above
+   * - ``scan_chains.txt``
+     - each scan chain in shift order
+     - pattern generation and the chip's chain plan
+
+The top has no Liberty view. The chip times the array from its netlist
+and SPEF, with the cluster's Liberty views or with the cluster's netlist
+and SPEF, as ``make flat-timing`` does.
+
+``pin_order.txt`` is written by ``flow/pin_order.py`` from the final DEF
+and is read by no flow. West and east pins are counted from the south end
+and south and north pins from the west end, and positions are pin centres
+in um. A cluster line reads, for example::
+
+    west       1 M4          0.120      2.988 input     scan_in[0]
+
+The views leave things out that the level above must know:
+
+* The LEF blocks M1 to M5 over the whole cluster, so the top routes over
+  it on M6 and up and meets it at its pins alone.
+* The Liberty view holds the arcs between the ports and the clock and the
+  timing checks at the inputs. Paths inside the cluster are not in it, and
+  they are signed off at the cluster level. It also leaves out the SRAMs'
+  typical-only derate of 10%, which the cluster's own constraints apply,
+  and it counts no driving cell on its inputs.
+* The SPEF is of the block alone. It holds no coupling to wires of the
+  level above, and the kit has one set of extraction rules, so the three
+  corners' files hold the same parasitics.
+* The netlist without supply pins is for timing and simulation, the one
+  with them for LVS.
+
+On the top's worst paths across the cluster pins, the Liberty view is
+pessimistic against flat timing at both corners, by up to 135 ps in
+setup and 35 ps in hold (run record "Cluster view against flat
+timing").
