@@ -397,3 +397,21 @@ estimate.
      -
      -
      -
+   * - `Cluster view against flat timing, SS and FF <abstract_against_flat.rst>`_
+     - timing comparison
+     - +26.5 with the view, +103.1 flat
+     -
+     - +25.2 with the view, +46.6 flat
+     -
+     -
+     -
+     -
+   * - `Whole sign-off of A0, top configuration missing <checks_bad_inputs.rst>`_
+     - make signoff, failed as it should
+     - +79.1 (flat)
+     - 0
+     - +11.1 (flat, skew 69.4 and 46.9)
+     -
+     -
+     -
+     -

@@ -166,3 +166,58 @@ edge. The floorplan and chain rules are the cluster's own (utilization,
 memory keep-outs, pin strips, west-to-east chains) and ``make checks``
 runs them on the cluster alone; the top's chains are judged by its scan
 shift simulation.
+
+Whole sign-off with a missing configuration
+-------------------------------------------
+
+``make signoff`` (``signoff.mk``) runs every level's layout, the
+sign-off command at each level and every own check as steps, and fails
+unless each step passes. It was run once for A0 alone, on the cluster
+built from commit e6fa3b1 and the top built from this branch, with the top's configuration pointed at a
+file that does not exist, one lane at a time and at most 4 threads::
+
+    make signoff REVISIONS=A0 SIGNOFF_PARALLEL=1 SIGNOFF_FIRST_THREADS=4 SIGNOFF_LAYOUT_THREADS=4 \
+      SIGNOFF_JOBS=4 SIGNOFF_CHECK_THREADS=4 SIGNOFF_CONFIG_pea_top=signoff/pea_top_missing.toml
+
+The layouts were up to date, so their steps only checked the stamps. The
+cluster's run ended open on the outline goal, which stands in
+``signoff/pending``, the top's run could not start, and the IR sum, which
+needs the top's report, failed. The other steps went on and passed. The
+summary, with the log names cut::
+
+    PASS a0_cluster_layout: done (0.1 min)
+    OPEN a0_cluster_signoff: SIGNOFF OPEN pea_cluster (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults (21.4 min)
+    PASS a0_top_layout: done (0.1 min)
+    FAIL a0_top_signoff: SIGNOFF ERROR: signoff/pea_top_missing.toml: [Errno 2] No such file or directory: 'signoff/pea_top_missing.toml' (exit 2) (0.0 min)
+    PASS a0_flat_timing: flat_timing: pass at the fast corner (10.2 min)
+    PASS a0_clocks: hold TNS: tns min 0.00 (0.4 min)
+    PASS a0_scan-shift-pea_cluster: scan shift: all 20 chains pass (0.0 min)
+    PASS a0_scan-shift-pea_top: scan shift: all 32 chains pass (0.2 min)
+    PASS a0_reset-x-rtl: reset: all 12 control outputs known from cycle 6 to 423 (0.0 min)
+    PASS a0_reset-x-netlist: reset: all 12 control outputs known from cycle 6 to 423 (0.0 min)
+    PASS a0_reset-fanout: reset fan-out: pass (0.0 min)
+    PASS a0_slvt-share-pea_cluster: pass SLVT share 2.90% (at most 35%) (0.0 min)
+    PASS a0_slvt-share-pea_top: pass SLVT share 7.57% (at most 35%) (0.1 min)
+    FAIL a0_ir-sum: FAIL ir_sum: no report build/signoff/pea_top/report.json (exit 2) (0.0 min)
+    PASS a0_floorplan-pea_cluster: check_floorplan: all rules hold (0.2 min)
+    PASS a0_chains-pea_cluster: check_chains: all rules hold (0.1 min)
+    signoff: 13 of 16 steps passed (A0)
+    make[1]: *** [signoff.mk:159: signoff-summary] Error 1
+    make: *** [signoff.mk:153: signoff] Error 2
+
+The whole run took 33 minutes. The flat timing gave the same figures as
+the signed-off top (setup +79.1 ps at SS, hold +11.1 ps at FF, ``core_clk``
+skew 69.4 and 46.9 ps). The cluster's run took 21 minutes at ``-j 4``,
+used 4.2 cores on average, and its largest process held 2.6 GB.
+
+Before that, the order of the steps and their lanes were tried with
+stand-in commands that wait two seconds: at most three steps ran at once,
+one in each lane, and a cluster run that failed still let the top's run
+and the checks after it go on.
+
+A step that cannot run is a failed step: its status line reads ``FAIL``
+with ``not run`` and the step it waited for, and a step that ends
+without a status line counts as failed in the summary. The B0 steps call
+the ECO's targets (``b0-sources``, ``b0-synth``, ``b0-gds``,
+``b0-abstract``, ``b0-top-gds``) and were not run, since those are not
+on this branch.
