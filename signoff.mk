@@ -1,5 +1,4 @@
-# Whole sign-off (make signoff): every level of each revision to GDS, the
-# sign-off command at each level, then the project's own checks
+# Whole sign-off of every revision: layouts, sign-off runs and own checks
 
 REVISIONS ?= A0 B0
 SIGNOFF_DIR := build/signoff
@@ -16,6 +15,7 @@ SIGNOFF_CONFIG_pea_top_b0 ?= signoff/pea_top_b0.toml
 # other level starts from it. Then three lanes run side by side, each one
 # step at a time: layouts and the ECO, sign-off runs, own checks. Sign-off
 # runs go one at a time because the top's takes most of the memory.
+SIGNOFF_CORES ?= 15
 SIGNOFF_FIRST_THREADS ?= 14
 SIGNOFF_LAYOUT_THREADS ?= 4
 SIGNOFF_JOBS ?= 8
@@ -25,27 +25,30 @@ SIGNOFF_PARALLEL ?= 3
 LAYOUT_THREADS = THREADS=$(SIGNOFF_LAYOUT_THREADS)
 CHECK_SETTINGS = THREADS=$(SIGNOFF_CHECK_THREADS) CHECK_THREADS=$(SIGNOFF_CHECK_THREADS)
 
-# B0: the ECO on the routed A0 cluster and the top around it. These targets
-# and folders belong to the ECO's make include.
+# B0: the ECO on the routed A0 cluster, and the top's GDS around it. B0
+# keeps A0's top layout, so the top's own checks of B0 read A0's top with
+# the B0 cluster's views, reports and logs going to the B0 folder.
 B0_SOURCE_TARGETS ?= b0-sources
-B0_CLUSTER_TARGETS ?= eco-b0
-B0_TOP_TARGETS ?= top-b0
+B0_CLUSTER_TARGETS ?= b0-synth b0-gds b0-abstract
+B0_TOP_TARGETS ?= b0-top-gds
 B0_RTL_DIR ?= build/b0/rtl
 B0_CLUSTER_BUILD ?= build/pea_cluster_b0
 B0_TOP_BUILD ?= build/pea_top_b0
-B0_CLUSTER_STAGE ?= final
-B0_TOP_SETTINGS ?= BUILD_DIR=$(B0_TOP_BUILD) CLUSTER_BUILD=$(B0_CLUSTER_BUILD)
+B0_TOP_SETTINGS = CLUSTER_BUILD=$(B0_CLUSTER_BUILD) REPORT_DIR=$(B0_TOP_BUILD)/reports LOG_DIR=$(B0_TOP_BUILD)/logs \
+  -o build/pea_top/final.odb
 
 # Own checks of each revision. The floorplan and chain rules run on A0
 # alone, because the ECO fills the B0 rooms that the floorplan rules look
-# for and leaves the placement and chains as they were.
-A0_CHECKS := $(CHECKS)
-B0_CHECKS ?= scan-shift-pea_cluster scan-shift-pea_top reset-x-rtl slvt-share-pea_cluster slvt-share-pea_top ir-sum
+# for and leaves every other cell where it was. The ECO's own check of
+# the added flops is B0's.
+B0_ONLY_CHECKS := eco-flops
+A0_CHECKS := $(filter-out $(B0_ONLY_CHECKS),$(CHECKS))
+B0_CHECKS ?= scan-shift-pea_cluster scan-shift-pea_top reset-x-rtl reset-x-netlist slvt-share-pea_cluster ir-sum \
+  $(filter $(B0_ONLY_CHECKS),$(CHECKS))
 B0_CHECK_SETTINGS = CHECKS_DIR=build/checks_b0 IR_REPORT_DIR=$(SIGNOFF_DIR)/b0 \
-  RESET_RTL_FILES='$(B0_RTL_DIR)/*.v' \
-  SCAN_NETLIST_pea_cluster=$(B0_CLUSTER_BUILD)/$(B0_CLUSTER_STAGE).v SCAN_NETLIST_pea_top=$(B0_TOP_BUILD)/final.v \
-  SCAN_CHAINS_pea_top=$(B0_TOP_BUILD)/scan_chains.txt \
-  SLVT_LAYOUT_pea_cluster=$(B0_CLUSTER_BUILD)/$(B0_CLUSTER_STAGE).def SLVT_LAYOUT_pea_top=$(B0_TOP_BUILD)/final.def
+  RESET_RTL_FILES='$(B0_RTL_DIR)/*.v' RESET_BLOCK_NETLIST=$(B0_CLUSTER_BUILD)/synth.v \
+  SCAN_NETLIST_pea_cluster=$(B0_CLUSTER_BUILD)/final.v SCAN_CHAINS_pea_cluster=$(B0_CLUSTER_BUILD)/scan_chains.txt \
+  SLVT_LAYOUT_pea_cluster=$(B0_CLUSTER_BUILD)/final.def
 
 # What each check reads, as steps of its own revision
 CHECK_NEEDS_scan-shift-pea_cluster := cluster_layout
@@ -56,6 +59,7 @@ CHECK_NEEDS_slvt-share-pea_top := top_layout
 CHECK_NEEDS_floorplan-pea_cluster := cluster_layout
 CHECK_NEEDS_chains-pea_cluster := cluster_layout
 CHECK_NEEDS_reset-x-rtl_b0 := sources
+CHECK_NEEDS_eco-flops := cluster_layout
 CHECK_AFTER_ir-sum := cluster_signoff top_signoff
 
 # step, steps that must have passed, steps that must have run, command,
@@ -98,16 +102,17 @@ $(eval $(call signoff_step,b0_cluster_layout,a0_cluster_layout b0_sources,,\
   $(STEP_MAKE) $(B0_CLUSTER_TARGETS) $(LAYOUT_THREADS)))
 $(eval $(call signoff_step,b0_cluster_signoff,b0_cluster_layout,,\
   $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_cluster_b0) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_cluster_b0,verdict))
-$(eval $(call signoff_step,b0_top_layout,b0_cluster_layout,,\
+$(eval $(call signoff_step,b0_top_layout,b0_cluster_layout a0_top_layout,,\
   $(STEP_MAKE) $(B0_TOP_TARGETS) $(LAYOUT_THREADS)))
 $(eval $(call signoff_step,b0_top_signoff,b0_top_layout,b0_cluster_signoff,\
   $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_top_b0) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_top_b0,verdict))
-$(eval $(call signoff_step,b0_flat_timing,b0_top_layout,,\
+$(eval $(call signoff_step,b0_flat_timing,a0_top_layout b0_cluster_layout,,\
   $(STEP_MAKE) flat-timing BLOCK=pea_top $(B0_TOP_SETTINGS) $(CHECK_SETTINGS)))
-$(eval $(call signoff_step,b0_clocks,b0_top_layout,,\
+$(eval $(call signoff_step,b0_clocks,a0_top_layout b0_cluster_layout,,\
   $(STEP_MAKE) clocks BLOCK=pea_top $(B0_TOP_SETTINGS) $(CHECK_SETTINGS)))
 $(foreach check,$(B0_CHECKS),$(eval $(call signoff_step,b0_$(check),\
-  $(addprefix b0_,$(CHECK_NEEDS_$(check)) $(CHECK_NEEDS_$(check)_b0)),$(addprefix b0_,$(CHECK_AFTER_$(check))),\
+  $(addprefix b0_,$(CHECK_NEEDS_$(check)) $(CHECK_NEEDS_$(check)_b0)) $(if $(filter top_layout,$(CHECK_NEEDS_$(check))),a0_top_layout),\
+  $(addprefix b0_,$(CHECK_AFTER_$(check))),\
   $(STEP_MAKE) $(check) $(CHECK_SETTINGS) $(B0_CHECK_SETTINGS))))
 
 $(SIGNOFF_DIR)/b0:
@@ -124,9 +129,9 @@ LANE_LAYOUT := b0_sources b0_cluster_layout a0_top_layout b0_top_layout
 LANE_SIGNOFF := a0_cluster_signoff b0_cluster_signoff a0_top_signoff b0_top_signoff
 LANE_CHECKS := $(addprefix a0_,reset-fanout reset-x-rtl scan-shift-pea_cluster slvt-share-pea_cluster floorplan-pea_cluster \
     chains-pea_cluster) \
-  $(addprefix b0_,reset-x-rtl scan-shift-pea_cluster slvt-share-pea_cluster) \
+  $(addprefix b0_,reset-x-rtl scan-shift-pea_cluster slvt-share-pea_cluster eco-flops) \
   a0_flat_timing a0_clocks $(addprefix a0_,scan-shift-pea_top reset-x-netlist slvt-share-pea_top) \
-  b0_flat_timing b0_clocks $(addprefix b0_,scan-shift-pea_top slvt-share-pea_top) \
+  b0_flat_timing b0_clocks $(addprefix b0_,scan-shift-pea_top reset-x-netlist) \
   a0_ir-sum b0_ir-sum
 
 # Steps that no lane names run last in the checks lane
@@ -140,6 +145,9 @@ $(call chain,$(call lane,$(LANE_CHECKS)))
 # Every step runs, whatever came before; the summary then fails the target
 # when a step did not pass
 signoff:
+	@test $(SIGNOFF_FIRST_THREADS) -le $(SIGNOFF_CORES) \
+	  && test $$(($(SIGNOFF_LAYOUT_THREADS) + $(SIGNOFF_JOBS) + $(SIGNOFF_CHECK_THREADS))) -le $(SIGNOFF_CORES) \
+	  || { echo "signoff: the lanes ask for more than $(SIGNOFF_CORES) cores"; exit 1; }
 	rm -rf $(STEP_DIR)
 	mkdir -p $(STEP_DIR)
 	-$(MAKE) --no-print-directory -k -j$(SIGNOFF_PARALLEL) signoff-steps
