@@ -58,6 +58,9 @@ $(HANDOFF_DIR)/scan_chains.txt: $(BUILD_DIR)/scan_chains.txt | $(HANDOFF_DIR)
 $(HANDOFF_DIR)/pin_order.txt: $(BUILD_DIR)/final.def $(FLOW_DIR)/pin_order.py | $(HANDOFF_DIR)
 	python3 $(FLOW_DIR)/pin_order.py $< --out $@
 
+# The views' own rules write logs, and an ECO folder may have none yet
+$(BUILD_DIR)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(BLOCK)_$(corner).lib): | $(LOG_DIR)
+
 # The block's Liberty sessions write its SPEF and the LEF session its
 # netlist. The top has no timing view, so its SPEF is written here.
 ifneq ($(HANDOFF_TIMING_VIEWS),)
