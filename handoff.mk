@@ -13,8 +13,14 @@ HANDOFF_SETTINGS_A0_pea_top := BUILD_DIR=build/pea_top
 HANDOFF_SETTINGS_B0_pea_cluster = BUILD_DIR=$(B0_CLUSTER_BUILD) -o $(B0_CLUSTER_BUILD)/final.odb
 HANDOFF_SETTINGS_B0_pea_top = BUILD_DIR=build/pea_top HANDOFF_GDS=$(B0_TOP_BUILD)/final.gds
 
+# The ECO's own targets bring B0 up to date first
+HANDOFF_PREPARE_B0 = $(B0_CLUSTER_TARGETS) $(B0_TOP_TARGETS)
+
 handoff:
 	@failed=0; \
+	$(foreach revision,$(filter B0,$(REVISIONS)),\
+	  $(MAKE) --no-print-directory $(HANDOFF_PREPARE_$(revision)) THREADS=$(HANDOFF_THREADS) \
+	    || { failed=$$((failed + 1)); echo "FAIL handoff: $(revision) is not built"; }; ) \
 	$(foreach revision,$(REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
 	  if $(MAKE) --no-print-directory handoff-level BLOCK=$(level) THREADS=$(HANDOFF_THREADS) \
 	      HANDOFF_DIR=$(HANDOFF_ROOT)/$(revision)/$(level) $(HANDOFF_SETTINGS_$(revision)_$(level)); then \

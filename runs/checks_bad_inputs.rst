@@ -221,3 +221,28 @@ without a status line counts as failed in the summary. The B0 steps call
 the ECO's targets (``b0-sources``, ``b0-synth``, ``b0-gds``,
 ``b0-abstract``, ``b0-top-gds``) and were not run, since those are not
 on this branch.
+
+Hand-off views without B0, and the pin order of a bad DEF
+---------------------------------------------------------
+
+``make handoff`` on this branch, where the ECO's targets are missing,
+gathered A0 and failed on B0::
+
+    FAIL handoff: B0 is not built
+    handoff: A0 pea_cluster in build/handoff/A0/pea_cluster
+    handoff: A0 pea_top in build/handoff/A0/pea_top
+    FAIL handoff: B0 pea_cluster
+    FAIL handoff: B0 pea_top
+    make: *** [handoff.mk:20: handoff] Error 1
+
+On a stand-in copy of the A0 cluster in the B0 folder, the B0 cluster's
+views were written without any layout stage being run. A second
+``make handoff REVISIONS=A0`` copied nothing and ran no tool.
+
+``flow/pin_order.py`` lists 301 signal pins of the cluster (west 71,
+south 159, east 71) and 447 of the top (west 284, east 163). It fails on
+a DEF without a ``PINS`` section and on one whose pin count does not
+match the pins listed::
+
+    pin_order: FAIL the DEF has no UNITS, DIEAREA or PINS section
+    pin_order: FAIL PINS gives 304 pins but lists 303
