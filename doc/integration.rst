@@ -104,12 +104,13 @@ and order are listed in ``scan_chains.txt`` with the hand-off views.
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of each revision (A0, and B0 once its
-ECO is built) and level in ``build/handoff/<revision>/<level>/``. Views
-that the flow has already built are copied, and the rest are made from
-the final database by make rules, so the folder always matches one
-routed database. Each Liberty view, and each SPEF of the top, is written
-in a session that loads its corner alone.
+``make handoff`` gathers the views of each revision (A0 and B0) and level
+in ``build/handoff/<revision>/<level>/``. Views that the flow has already
+built are copied, and the rest are made from the final database by make
+rules, so the folder always matches one routed database. Each Liberty
+view, and each SPEF of the top, is written in a session that loads its
+corner alone. B0 changes the cluster alone, so B0's top folder holds A0's
+top views with the GDS that places the B0 cluster.
 
 .. list-table::
    :header-rows: 1
