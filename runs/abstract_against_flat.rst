@@ -127,7 +127,11 @@ A view that is not there::
 While the script was written, a session whose cell libraries were not
 found linked every standard cell as an empty box with only a warning, and
 timed the rest. The script now counts the cells without a timing view and
-fails on any.
+fails on any. With the RVT libraries alone (the top's database taken as
+it is, so that no stage is redone)::
+
+    $ make abstract-against-flat-slow BLOCK=pea_top VT=R COMPARE_DIR=build/checks/bad_compare -o build/pea_top/final.odb
+    abstract_against_flat: FAIL 9418 cells have no timing view
 
 Not checked
 -----------
