@@ -40,12 +40,12 @@ B0_TOP_SETTINGS = CLUSTER_BUILD=$(B0_CLUSTER_BUILD) REPORT_DIR=$(B0_TOP_BUILD)/r
 # Own checks of each revision. The floorplan and chain rules run on A0
 # alone, because the ECO fills the B0 rooms that the floorplan rules look
 # for and leaves every other cell where it was. The ECO's own check of
-# the added flops is B0's, and so is the proof of the routed B0 netlist
-# against the patched RTL.
-B0_ONLY_CHECKS := eco-flops
+# the added flops and its scan shift of the B0 cluster are B0's, and so is
+# the proof of the routed B0 netlist against the patched RTL.
+B0_ONLY_CHECKS := eco-flops scan-shift-pea_cluster_b0
 A0_CHECKS := $(filter-out $(B0_ONLY_CHECKS),$(CHECKS))
-B0_CHECKS ?= scan-shift-pea_cluster scan-shift-pea_top reset-x-rtl reset-x-netlist slvt-share-pea_cluster ir-sum \
-  $(filter $(B0_ONLY_CHECKS),$(CHECKS)) b0-equivalence
+B0_CHECKS ?= $(if $(filter scan-shift-pea_cluster_b0,$(CHECKS)),,scan-shift-pea_cluster) scan-shift-pea_top \
+  reset-x-rtl reset-x-netlist slvt-share-pea_cluster ir-sum $(filter $(B0_ONLY_CHECKS),$(CHECKS)) b0-equivalence
 B0_CHECK_SETTINGS = CHECKS_DIR=build/checks_b0 IR_REPORT_DIR=$(SIGNOFF_DIR)/b0 \
   RESET_RTL_FILES='$(B0_RTL_DIR)/*.v' RESET_BLOCK_NETLIST=$(B0_CLUSTER_BUILD)/synth.v \
   SCAN_NETLIST_pea_cluster=$(B0_CLUSTER_BUILD)/final.v SCAN_CHAINS_pea_cluster=$(B0_CLUSTER_BUILD)/scan_chains.txt \
@@ -61,6 +61,7 @@ CHECK_NEEDS_floorplan-pea_cluster := cluster_layout
 CHECK_NEEDS_chains-pea_cluster := cluster_layout
 CHECK_NEEDS_reset-x-rtl_b0 := sources
 CHECK_NEEDS_eco-flops := cluster_layout
+CHECK_NEEDS_scan-shift-pea_cluster_b0 := cluster_layout
 CHECK_NEEDS_b0-equivalence := cluster_layout
 CHECK_AFTER_ir-sum := cluster_signoff top_signoff
 
@@ -131,7 +132,8 @@ LANE_LAYOUT := b0_sources b0_cluster_layout a0_top_layout b0_top_layout
 LANE_SIGNOFF := a0_cluster_signoff b0_cluster_signoff a0_top_signoff b0_top_signoff
 LANE_CHECKS := $(addprefix a0_,reset-fanout reset-x-rtl scan-shift-pea_cluster slvt-share-pea_cluster floorplan-pea_cluster \
     chains-pea_cluster) \
-  $(addprefix b0_,reset-x-rtl scan-shift-pea_cluster slvt-share-pea_cluster eco-flops b0-equivalence) \
+  $(addprefix b0_,reset-x-rtl scan-shift-pea_cluster scan-shift-pea_cluster_b0 slvt-share-pea_cluster eco-flops \
+    b0-equivalence) \
   a0_flat_timing a0_clocks $(addprefix a0_,scan-shift-pea_top reset-x-netlist slvt-share-pea_top) \
   b0_flat_timing b0_clocks $(addprefix b0_,scan-shift-pea_top reset-x-netlist) \
   a0_ir-sum b0_ir-sum
