@@ -3,7 +3,7 @@
 HANDOFF_ROOT := build/handoff
 HANDOFF_LEVELS := pea_cluster pea_top
 HANDOFF_THREADS ?= 4
-MODES := func shift
+HANDOFF_MODES := func shift
 
 # Where each revision's levels are built. The B0 cluster comes from the
 # ECO and is taken as it is (make -o), so that no layout stage is redone.
@@ -38,7 +38,7 @@ HANDOFF_TIMING_VIEWS := $(filter pea_cluster,$(BLOCK))
 
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(BLOCK),.odb .def .gds .lef .v .pg.v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).spef $(if $(HANDOFF_TIMING_VIEWS),_$(corner).lib)) \
-  $(foreach mode,$(MODES),.$(mode).sdc)) \
+  $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)) \
   $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/scan_chains.txt
 
 handoff-level: $(HANDOFF_FILES)
@@ -85,6 +85,6 @@ $(BUILD_DIR)/$(BLOCK).%.sdc: $(BUILD_DIR)/final.odb $(HANDOFF_SCRIPT) $(SDC_FILE
 
 # Views made in the build folder stay there for the next hand-off
 .SECONDARY: $(BUILD_DIR)/$(BLOCK).pg.v $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(BLOCK)_$(corner).spef) \
-  $(foreach mode,$(MODES),$(BUILD_DIR)/$(BLOCK).$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(BUILD_DIR)/$(BLOCK).$(mode).sdc)
 
 .PHONY: handoff handoff-level
