@@ -56,23 +56,52 @@ The view is pessimistic at every pin compared, at both corners.
      - +46.6
      - +6.0 to +26.2
 
-The slow corner (``reports/abstract_against_flat/slow.txt``)::
+Every pin compared, at the slow corner (``reports/abstract_against_flat/slow.txt``)::
 
     pin                            side    abstract      flat difference  flat path
     u_cluster0/scan_in[14]         input       26.5     103.1    +76.7  scan_in[14] -> u_cluster0/pe[0].u_pe.operand_b[15]$_DFF_P_/SI
     u_cluster0/scan_in[17]         input       36.2     118.0    +81.8  scan_in[17] -> u_cluster0/pe[0].u_pe.product_carry[22]$_DFF_P_/SI
-    ...
+    u_cluster0/scan_in[19]         input       37.1     119.6    +82.5  scan_in[19] -> u_cluster0/pe[0].u_pe.write_lanes_s5[1]$_DFF_P_/SI
+    u_cluster0/scan_in[15]         input       40.5     113.9    +73.4  scan_in[15] -> u_cluster0/pe[0].u_pe.operand_a[7]$_DFF_P_/SI
+    u_cluster0/scan_in[12]         input       45.0     115.3    +70.3  scan_in[12] -> u_cluster0/load_data[0]$_DFF_P_/SI
+    u_cluster0/scan_in[16]         input       50.6     118.7    +68.1  scan_in[16] -> u_cluster0/pe[0].u_pe.product_sum[20]$_DFF_P_/SI
+    u_cluster0/scan_in[7]          input       51.8     112.7    +60.9  scan_in[7] -> u_cluster0/u_switch.west_output[11]$_DFF_P_/SI
+    u_cluster0/scan_in[8]          input       52.1     119.2    +67.1  scan_in[8] -> u_cluster0/u_switch.west_output[15]$_DFF_P_/SI
+    u_cluster0/scan_in[11]         input       53.6     117.1    +63.5  scan_in[11] -> u_cluster0/pe[1].u_pe.product_carry[20]$_DFF_P_/SI
+    u_cluster0/scan_in[6]          input       54.0     113.0    +58.9  scan_in[6] -> u_cluster0/u_switch.west_output[8]$_DFF_P_/SI
     u_cluster6/lw_out_valid        output      88.9     223.9   +135.0  u_cluster6/u_switch.west_output_valid$_DFF_P_/QN -> u_cluster5/east_input[7]$_DFFE_PP_/D
+    u_cluster5/lw_out_valid        output      88.9     224.0   +135.0  u_cluster5/u_switch.west_output_valid$_DFF_P_/QN -> u_cluster4/east_input[7]$_DFFE_PP_/D
+    u_cluster4/lw_out_valid        output      96.4     231.4   +135.0  u_cluster4/u_switch.west_output_valid$_DFF_P_/QN -> u_cluster3/east_input[7]$_DFFE_PP_/D
     u_cluster7/scan_out[13]        output      96.6     134.3    +37.7  u_cluster7/pe[2].u_pe.register_file[13][5]$_DFFE_PP_/QN -> scan_out[13]
-    ...
+    u_cluster7/lw_out_valid        output      99.1     234.1   +135.0  u_cluster7/u_switch.west_output_valid$_DFF_P_/QN -> u_cluster6/east_input[7]$_DFFE_PP_/D
+    u_cluster7/scan_out[11]        output      99.8     141.3    +41.5  u_cluster7/pe[3].u_pe.wr_addr_s4[3]$_DFF_P_/QN -> scan_out[11]
+    u_cluster7/scan_out[9]         output     119.1     139.0    +20.0  u_cluster7/pe[3].u_pe.product_carry[23]$_DFF_P_/QN -> scan_out[9]
+    u_cluster2/lw_out_valid        output     148.9     284.0   +135.1  u_cluster2/u_switch.west_output_valid$_DFF_P_/QN -> u_cluster1/east_input[7]$_DFFE_PP_/D
     u_cluster7/scan_out[8]         output     152.7     159.2     +6.5  u_cluster7/u_switch.east_output[10]$_DFF_P_/QN -> scan_out[8]
+    u_cluster7/scan_out[6]         output     154.3     161.1     +6.8  u_cluster7/u_switch.east_output[5]$_DFF_P_/QN -> scan_out[6]
 
-The fast corner (``reports/abstract_against_flat/fast.txt``)::
+At the fast corner (``reports/abstract_against_flat/fast.txt``)::
 
+    pin                            side    abstract      flat difference  flat path
     u_cluster0/scan_in[19]         input       48.8      83.3    +34.5  scan_in[19] -> u_cluster0/pe[0].u_pe.write_lanes_s5[1]$_DFF_P_/SI
+    u_cluster0/scan_in[18]         input       49.6      72.8    +23.2  scan_in[18] -> u_cluster0/pe[0].u_pe.product_sum[22]$_DFF_P_/SI
+    u_cluster0/scan_in[17]         input       50.7      78.3    +27.6  scan_in[17] -> u_cluster0/pe[0].u_pe.product_carry[22]$_DFF_P_/SI
     u_cluster7/ld_data[39]         input       54.5      64.8    +10.3  u_tap7.bus_data[39]$_DFF_P_/QN -> u_cluster7/load_data[39]$_DFF_P_/D
-    ...
+    u_cluster7/ld_data[32]         input       55.9      65.8     +9.9  u_tap7.bus_data[32]$_DFF_P_/QN -> u_cluster7/load_data[32]$_DFF_P_/D
+    u_cluster7/ig_lane1[3]         input       56.5      65.3     +8.8  u_tap7.ig_lane1[3]$_DFFE_PP_/QN -> u_cluster7/ingress1_s1[3]$_DFF_P_/D
+    u_cluster0/scan_in[8]          input       56.6      74.7    +18.1  scan_in[8] -> u_cluster0/u_switch.west_output[15]$_DFF_P_/SI
+    u_cluster0/scan_in[10]         input       56.9      72.3    +15.4  scan_in[10] -> u_cluster0/west_input[14]$_DFFE_PP_/SI
+    u_cluster0/scan_in[16]         input       57.0      77.0    +19.9  scan_in[16] -> u_cluster0/pe[0].u_pe.product_sum[20]$_DFF_P_/SI
+    u_cluster7/ld_data[36]         input       57.1      65.9     +8.8  u_tap7.bus_data[36]$_DFF_P_/QN -> u_cluster7/load_data[36]$_DFF_P_/D
     u_cluster7/scan_out[16]        output      25.2      46.7    +21.5  u_cluster7/pe[2].u_pe.register_file[11][7]$_DFFE_PP_/QN -> scan_out[16]
+    u_cluster7/scan_out[18]        output      26.8      51.5    +24.7  u_cluster7/pe[2].u_pe.register_file[5][4]$_DFFE_PP_/QN -> scan_out[18]
+    u_cluster7/scan_out[15]        output      29.4      47.4    +18.0  u_cluster7/pe[2].u_pe.register_file[11][15]$_DFFE_PP_/QN -> scan_out[15]
+    u_cluster7/scan_out[12]        output      30.1      46.6    +16.4  u_cluster7/pe[3].u_pe.write_row_s5[6]$_DFF_P_/QN -> scan_out[12]
+    u_cluster7/scan_out[19]        output      31.8      58.0    +26.2  u_cluster7/pe[2].u_pe.register_file[5][14]$_DFFE_PP_/QN -> scan_out[19]
+    u_cluster7/scan_out[17]        output      32.8      55.2    +22.4  u_cluster7/pe[2].u_pe.register_file[5][10]$_DFFE_PP_/QN -> scan_out[17]
+    u_cluster7/scan_out[14]        output      33.0      53.6    +20.6  u_cluster7/pe[2].u_pe.register_file[13][9]$_DFFE_PP_/QN -> scan_out[14]
+    u_cluster7/scan_out[10]        output      36.6      55.9    +19.3  u_cluster7/pe[3].u_pe.operand_b[1]$_DFF_P_/QN -> scan_out[10]
+    u_cluster7/eg_valid[0]         output      38.3      49.1    +10.8  u_cluster7/u_switch.egress_valid[0]$_DFF_P_/QN -> u_tap7.egress_valid[0]$_DFFE_PP_/D
     u_cluster5/eg_lane1[9]         output      40.8      46.9     +6.0  u_cluster5/u_switch.egress_lane1[9]$_DFF_P_/QN -> u_tap5.egress_lanes[25]$_DFFE_PP_/D
 
 Where the difference comes from
