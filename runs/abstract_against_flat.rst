@@ -126,7 +126,10 @@ the launching view. The capturing view's setup check is 181.8 ps against
 17.6 ps faster in the view session, because the view drives them with a
 sharper edge. Part of the launch difference is the top's 5% late derate,
 which is applied to the view's arcs on top of the cluster's own
-(620.5 ps is 591 ps derated), and we have not traced the rest.
+(620.5 ps is 591 ps derated). Timed alone with its own constraints, which
+put 10 fF on every output, the cluster reaches ``lw_out_valid`` 568.8 ps
+after its clock pin, so the rest comes with the cluster's own timing of
+the port and not from the top's wiring. We have not traced it further.
 
 The same paths on every copy differ by the same amount (``lw_out_valid``
 of clusters 2, 4, 5, 6 and 7 all by +135.0 ps), so the difference belongs
