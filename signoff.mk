@@ -77,15 +77,16 @@ endef
 $(STEP_DIR):
 	mkdir -p $@
 
-# A0
+# A0. B0 starts from A0's routed cluster and keeps A0's top, so both
+# layouts are made for B0 alone too.
 $(eval $(call signoff_step,a0_cluster_layout,,,\
   $(STEP_MAKE) final gds abstract BLOCK=pea_cluster THREADS=$(SIGNOFF_FIRST_THREADS)))
+$(eval $(call signoff_step,a0_top_layout,a0_cluster_layout,,\
+  $(STEP_MAKE) final gds BLOCK=pea_top $(LAYOUT_THREADS)))
 
 ifneq ($(filter A0,$(REVISIONS)),)
 $(eval $(call signoff_step,a0_cluster_signoff,a0_cluster_layout,,\
   $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_cluster) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_cluster,verdict))
-$(eval $(call signoff_step,a0_top_layout,a0_cluster_layout,,\
-  $(STEP_MAKE) final gds BLOCK=pea_top $(LAYOUT_THREADS)))
 $(eval $(call signoff_step,a0_top_signoff,a0_top_layout,a0_cluster_signoff,\
   $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_top) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_top,verdict))
 $(eval $(call signoff_step,a0_flat_timing,a0_top_layout,,\
