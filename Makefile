@@ -248,3 +248,8 @@ include ci.mk
 include checks.mk
 include b0.mk
 include eco.mk
+
+# The whole sign-off makes a step of every own check, so it is included
+# after every file that adds to CHECKS
+include signoff.mk
+include handoff.mk

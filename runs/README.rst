@@ -399,6 +399,11 @@ estimate.
      -
    * - `B0 bench run, both levels <b0_bench.rst>`_
      - bench on the B0 RTL
+   * - `Cluster view against flat timing, SS and FF <abstract_against_flat.rst>`_
+     - timing comparison
+     - +26.5 with the view, +103.1 flat
+     -
+     - +25.2 with the view, +46.6 flat
      -
      -
      -
@@ -447,6 +452,11 @@ estimate.
      - +68.7
      - 0
      - +3.6 at FF (skew 60.4 at SS, 45.0 at FF)
+   * - `Whole sign-off of A0, top configuration missing <checks_bad_inputs.rst>`_
+     - make signoff, failed as it should
+     - +79.1 (flat)
+     - 0
+     - +11.1 (flat, skew 69.4 and 46.9)
      -
      -
      -
