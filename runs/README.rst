@@ -399,6 +399,13 @@ estimate.
      -
    * - `B0 bench run, both levels <b0_bench.rst>`_
      - bench on the B0 RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs pass at each level
    * - `Cluster view against flat timing, SS and FF <abstract_against_flat.rst>`_
      - timing comparison
      - +26.5 with the view, +103.1 flat
@@ -408,9 +415,6 @@ estimate.
      -
      -
      -
-     -
-     -
-     - 12 of 12 runs pass at each level
    * - `B0 ECO on the routed cluster <pea_cluster_b0_eco.rst>`_
      - eco (final)
      - +26.7
@@ -452,6 +456,10 @@ estimate.
      - +68.7
      - 0
      - +3.6 at FF (skew 60.4 at SS, 45.0 at FF)
+     -
+     -
+     -
+     -
    * - `Whole sign-off of A0, top configuration missing <checks_bad_inputs.rst>`_
      - make signoff, failed as it should
      - +79.1 (flat)
