@@ -11,16 +11,18 @@ SIGNOFF_CONFIG_pea_top ?= signoff/pea_top.toml
 SIGNOFF_CONFIG_pea_cluster_b0 ?= signoff/pea_cluster_b0.toml
 SIGNOFF_CONFIG_pea_top_b0 ?= signoff/pea_top_b0.toml
 
-# Cores: 15 in all. The A0 cluster is laid out first and alone, since every
-# other level starts from it. Then three lanes run side by side, each one
-# step at a time: layouts and the ECO, sign-off runs, own checks. Sign-off
-# runs go one at a time because the top's takes most of the memory.
+# Cores: 15 in all. The A0 cluster is laid out first, since every other
+# level starts from it. Then four lanes run side by side, each one step at
+# a time: layouts and the ECO, A0's sign-off runs, B0's sign-off runs, and
+# own checks. The layouts run at the 4 threads that the committed results
+# were closed at, because the router repeats a result exactly only at the
+# same thread count.
 SIGNOFF_CORES ?= 15
-SIGNOFF_FIRST_THREADS ?= 14
+SIGNOFF_FIRST_THREADS ?= 4
 SIGNOFF_LAYOUT_THREADS ?= 4
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 SIGNOFF_CHECK_THREADS ?= 3
-SIGNOFF_PARALLEL ?= 3
+SIGNOFF_PARALLEL ?= 4
 
 LAYOUT_THREADS = THREADS=$(SIGNOFF_LAYOUT_THREADS)
 CHECK_SETTINGS = THREADS=$(SIGNOFF_CHECK_THREADS) CHECK_THREADS=$(SIGNOFF_CHECK_THREADS)
@@ -130,7 +132,8 @@ endif
 # Lanes, in the order their steps start. Each step waits for the one
 # before it in its lane, and every lane waits for the A0 cluster.
 LANE_LAYOUT := b0_sources b0_cluster_layout a0_top_layout b0_top_layout
-LANE_SIGNOFF := a0_cluster_signoff b0_cluster_signoff a0_top_signoff b0_top_signoff
+LANE_SIGNOFF_A0 := a0_cluster_signoff a0_top_signoff
+LANE_SIGNOFF_B0 := b0_cluster_signoff b0_top_signoff
 LANE_CHECKS := $(addprefix a0_,reset-fanout reset-x-rtl scan-shift-pea_cluster slvt-share-pea_cluster floorplan-pea_cluster \
     chains-pea_cluster) \
   $(addprefix b0_,reset-x-rtl scan-shift-pea_cluster scan-shift-pea_cluster_b0 slvt-share-pea_cluster eco-flops \
@@ -141,17 +144,18 @@ LANE_CHECKS := $(addprefix a0_,reset-fanout reset-x-rtl scan-shift-pea_cluster s
 
 # Steps that no lane names run last in the checks lane
 lane = a0_cluster_layout $(filter $(SIGNOFF_STEPS),$(1))
-LANE_CHECKS += $(filter-out a0_cluster_layout $(LANE_LAYOUT) $(LANE_SIGNOFF) $(LANE_CHECKS),$(SIGNOFF_STEPS))
+LANE_CHECKS += $(filter-out a0_cluster_layout $(LANE_LAYOUT) $(LANE_SIGNOFF_A0) $(LANE_SIGNOFF_B0) $(LANE_CHECKS),$(SIGNOFF_STEPS))
 chain = $(if $(word 2,$(1)),$(eval $(STEP_DIR)/$(word 2,$(1)).status: | $(STEP_DIR)/$(firstword $(1)).status)$(call chain,$(wordlist 2,$(words $(1)),$(1))))
 $(call chain,$(call lane,$(LANE_LAYOUT)))
-$(call chain,$(call lane,$(LANE_SIGNOFF)))
+$(call chain,$(call lane,$(LANE_SIGNOFF_A0)))
+$(call chain,$(call lane,$(LANE_SIGNOFF_B0)))
 $(call chain,$(call lane,$(LANE_CHECKS)))
 
 # Every step runs, whatever came before; the summary then fails the target
 # when a step did not pass
 signoff:
 	@test $(SIGNOFF_FIRST_THREADS) -le $(SIGNOFF_CORES) \
-	  && test $$(($(SIGNOFF_LAYOUT_THREADS) + $(SIGNOFF_JOBS) + $(SIGNOFF_CHECK_THREADS))) -le $(SIGNOFF_CORES) \
+	  && test $$(($(SIGNOFF_LAYOUT_THREADS) + 2 * $(SIGNOFF_JOBS) + $(SIGNOFF_CHECK_THREADS))) -le $(SIGNOFF_CORES) \
 	  || { echo "signoff: the lanes ask for more than $(SIGNOFF_CORES) cores"; exit 1; }
 	rm -rf $(STEP_DIR)
 	mkdir -p $(STEP_DIR)
