@@ -305,3 +305,20 @@ match the pins listed::
 
     pin_order: FAIL the DEF has no UNITS, DIEAREA or PINS section
     pin_order: FAIL PINS gives 304 pins but lists 303
+
+Utilization of the placed 95.742 x 102.6 um cluster
+---------------------------------------------------
+
+The floorplan check held the placed block to a growth of 1.25 from
+placement to the routed block, and passed the 95.742 x 102.6 um cluster,
+which then routed at 48.9%. The growth is now the one measured on that
+block, 1.15 (2,357 um2 of cells and taps placed, 2,707 um2 routed). The
+check, run on that block's placed DEF with the new settings (``make check
+BLOCK=pea_cluster CHECK_DEF=...`` on the placement of the lock commit
+e6fa3b1), now fails on it::
+
+    FAIL utilization 42.5% placed, 48.9% expected routed (growth 1.15), target 53.0% within 3.0
+    check_floorplan: 1 violations
+
+With the old growth the same placement read
+``pass utilization 42.5% placed, 53.2% expected routed (growth 1.25)``.
