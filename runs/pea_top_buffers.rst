@@ -337,9 +337,18 @@ passes at both corners::
     slow: setup WNS 68.7 ps, hold WNS 26.5 ps, core_clk skew 60.4 ps, cfg_clk offset +4.1 ps
     fast: setup WNS 291.9 ps, hold WNS 3.6 ps, core_clk skew 45.0 ps, cfg_clk offset +1.7 ps
 
-Hold at FF now ends at +2.4 ps in the flow and +3.6 ps flat, where the
-top had about +10 ps before. The difference is the padding of the
-crosstalk-free routes, not a new miss.
+The sign-off command's slack and electrical checks pass on it, with the
+cluster's views (``signoff run signoff/pea_top.toml -j 4 --only
+slack,electrical``)::
+
+    PASS  electrical   13 of 13 items passed, 622 s
+    PASS  slack        42 of 42 items passed, 624 s
+    figures: period_ns=1.111 setup_slack_ns=0.035971 hold_slack_ns=0.002452
+
+Hold at FF now ends at +2.4 ps in the flow and at sign-off and +3.6 ps
+flat, where the top had about +10 ps before. The difference is the padding
+of the crosstalk-free routes, not a new miss. Setup at sign-off is
++36.0 ps.
 
 Tried and dropped
 -----------------
@@ -370,7 +379,10 @@ Not done
 * The six reset and block-input nets that the crosstalk buffering also
   covered lose it with the rest. No check of the project or of sign-off
   looks at crosstalk glitches.
-* Sign-off was not run on the new top, and the padding that kept hold
-  near +10 ps is gone, so its hold margin at sign-off is the one thing to
-  watch on the next rebuild. ``scan_in[14]`` into ``u_cluster0`` still
-  misses setup by 21.9 ps in the flow, as it missed by 32.5 ps before.
+* Only the slack and electrical checks of sign-off ran on the new top,
+  not a whole run. Its figures moved (hold from +10.8 to +2.5 ps), so the
+  next whole run needs ``--record``. The padding that kept hold near
+  +10 ps is gone, and the hold margin is the one thing to watch when the
+  top is rebuilt on the resized cluster. ``scan_in[14]`` into
+  ``u_cluster0`` still misses setup by 21.9 ps in the flow (32.5 ps
+  before), while sign-off passes it.
