@@ -6,8 +6,8 @@ The routed top at commit 92c6b97 held 62,490 cells of its own against
 of the design and timing repairs (``load_slew``, ``rebuffer``,
 ``max_length``, ``wire`` and ``remap`` cells), 754 clock tree cells and
 279 port buffers, while the repairs took out some of synthesis's own
-buffers. Counts below leave out taps and fill. Slacks are from each stage's own
-reports, the final ones on extracted parasitics: setup at SS, hold at FF.
+buffers. Counts below leave out taps and fill. Slacks are setup at SS and
+hold at FF, from the final stage's reports on extracted parasitics.
 
 .. list-table:: Cells of the top by stage, before the changes
    :header-rows: 1
@@ -56,7 +56,7 @@ Each hold buffer was classed by the worst hold path through it at FF on
 the routed top, and the paths were taken apart at the last clock cell that
 launch and capture share. Where the two clocks come from different ports
 or the launch is an input port, they share nothing and the timer gives no
-credit for common path.
+credit for a common path.
 
 .. list-table:: Hold buffers by the worst path through them, routed top
    :header-rows: 1
@@ -138,7 +138,7 @@ derate as a whole.
      - Last shared clock cell
      - Unshared launch, capture
      - OCV on unshared clock
-     - Skew
+     - Nominal skew
      - Uncertainty and hold
      - Data path (derated)
    * - input port to register
@@ -197,11 +197,11 @@ stream ready into the egress FIFO's output registers (128) and AXI4-Lite
 writes and reads. Between neighbouring taps the binary trunk parts at a
 node of the trunk, for clusters 3 and 4 at the middle of the spine, six
 trunk buffers above each leaf node, so about 26 ps of derate stands
-against the path. Cluster to tap paths part at the leaf node. Their capture runs
-through the delay line and the leaf tree that put the tap registers at the
-cluster's internal arrival (200 ps unshared), and the launch through the
-cluster's own tree inside its clock-to-output, so derate and skew there
-come from the hardened cluster's insertion.
+against the path. Cluster to tap paths part at the leaf node. Their
+capture runs through the delay line and the leaf tree that put the tap
+registers at the cluster's internal arrival (200 ps unshared), and the
+launch through the cluster's own tree inside its clock-to-output, so
+derate and skew there come from the hardened cluster's insertion.
 
 The flow also pads hold beyond zero. The layout tool pads endpoints that
 meet hold narrowly, up to a share of the area. Before the changes that
@@ -235,8 +235,8 @@ Repair buffers
      - setup
    * - global route, design repair
      - 11,101 in 10,439 nets
-     - crosstalk only (11,063 nets); no slew, capacitance or fanout
-       violation was found
+     - crosstalk alone (11,063 nets), with no slew, capacitance or
+       fanout violation found
    * - detailed route, design repair
      - 24
      - crosstalk, in three rounds of eight
@@ -246,7 +246,7 @@ tap bands under the clusters, 5,122 in the spine below them and 20 in the
 channels between clusters, and 734 drive or are driven by a net with a
 cluster pin. They follow the spine's nets wherever these run, not a few
 long wires. Setup repair on the spine's long wires added few buffers at
-any stage: the worst setup path of every run is the idle scan input
+any stage. The worst setup path of every run is the idle scan input
 ``scan_in[14]`` into ``u_cluster0``, a port path that the cluster's early
 clock pin makes tight.
 
@@ -277,8 +277,8 @@ Hold is no longer repaired in the clock tree stage (commit 489509a). The
 global route trims the delay lines again on the routes, and in the runs
 before and after this change five of the nine lines lost a buffer there
 (about 16 ps at FF each). Hold buffers put in before that trim, on
-placement estimates, were half surplus at the end. Hold is now repaired on the
-routes, once the lines stand.
+placement estimates, were half surplus at the end. Hold is now repaired
+on the routes, once the lines stand.
 
 .. list-table:: Routed top before and after, extracted parasitics
    :header-rows: 1
@@ -322,7 +322,7 @@ routes, once the lines stand.
 
 The last run routed with no violation and no wiring fault, and meets
 every slew, capacitance and fanout limit, also with the test inputs
-free. The clock stands as before::
+free. The clock on the global routes stands as before::
 
     corner slow
     core_clk: clusters' pins 395.5 to 399.3 ps, top registers 670.3 to 710.4, mean 688.4; skew with the clusters' registers 40.1
@@ -346,9 +346,8 @@ slack,electrical``)::
     figures: period_ns=1.111 setup_slack_ns=0.035971 hold_slack_ns=0.002452
 
 Hold at FF now ends at +2.4 ps in the flow and at sign-off and +3.6 ps
-flat, where the top had about +10 ps before. The difference is the padding
-of the crosstalk-free routes, not a new miss. Setup at sign-off is
-+36.0 ps.
+flat, where the tool's padding had put the top at about +10 ps before.
+No path misses. Setup at sign-off is +36.0 ps.
 
 Tried and dropped
 -----------------
@@ -372,10 +371,10 @@ Not done
   derate between neighbouring taps, but only 48 endpoints miss there.
 * The layout tool's hold padding and its placement of hold buffers per
   branch rather than at a shared driver account for most of the count
-  (6,737 buffers for 1,072 endpoints on the routes). The 3,618 buffers on
-  the egress FIFO's storage inputs were not traced to a miss. The hold
-  buffer cells of the kit (``HB*xp*``) stay barred with the other small
-  cells.
+  (6,737 buffers for 1,072 endpoints on the routes). Most of the 3,669
+  buffers counted as top control, on the egress FIFO's storage and output
+  registers, were not traced to a miss of their own. The hold buffer
+  cells of the kit (``HB*xp*``) stay barred with the other small cells.
 * The six reset and block-input nets that the crosstalk buffering also
   covered lose it with the rest. No check of the project or of sign-off
   looks at crosstalk glitches.
