@@ -226,6 +226,7 @@ tests/cases/predicate_b0.offload.hex differs from what the model writes:
 run model/make_cases.py``). On the A0 RTL it passes::
 
     pass b0_expectation: predicate_b0 fails as predicted, 228 errors from 'offload word 8 is 800007e0, expected 4008'
+
 Whole sign-off with a missing configuration
 -------------------------------------------
 
