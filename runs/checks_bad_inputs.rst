@@ -246,3 +246,36 @@ match the pins listed::
 
     pin_order: FAIL the DEF has no UNITS, DIEAREA or PINS section
     pin_order: FAIL PINS gives 304 pins but lists 303
+
+B0 steps with the ECO's and the bench's branches merged
+-------------------------------------------------------
+
+The B0 steps were tried in a scratch clone in which this branch, the
+ECO's and the bench's were merged (the includes in that order: ``b0.mk``,
+``eco.mk``, then ``signoff.mk``), on the same build folder. The sign-off
+command was replaced by ``false``, so no sign-off run was made::
+
+    make signoff REVISIONS=B0 SIGNOFF_DIR=build/signoff_b0trial SIGNOFF_PARALLEL=1 SIGNOFF_FIRST_THREADS=4 \
+      SIGNOFF_LAYOUT_THREADS=4 SIGNOFF_JOBS=4 SIGNOFF_CHECK_THREADS=4 SIGNOFF=false
+
+The first try stopped the top's B0 steps with make's ``No rule to make
+target 'build/signoff_b0trial/steps/a0_top_layout.status'``, since A0's
+top layout was a step of A0 alone. It is now made for B0 too. On the
+second try 14 of 17 steps passed in 15 minutes. The two stand-in
+sign-off runs failed (``exit 1, no verdict``), and so did the IR sum,
+which found no B0 report::
+
+    PASS b0_cluster_layout: done (0.1 min)
+    PASS b0_top_layout: done (2.5 min)
+    PASS b0_flat_timing: flat_timing: pass at the fast corner (9.7 min)
+    PASS b0_scan-shift-pea_top: scan shift: all 32 chains pass (0.1 min)
+    PASS b0_eco-flops: pass chain: pe\[3\].u_pe.write_allowed_s2$_DFF_P_ in the chain of scan_out[9] after pe\[3\].u_pe.dm_we_s2$_SDFF_PP0_, 131 elements, the others in their start order (0.1 min)
+    PASS b0_b0-equivalence: done (0.2 min)
+    FAIL b0_ir-sum: FAIL ir_sum: no report build/signoff_b0trial/b0/pea_cluster/report.json (exit 2) (0.0 min)
+    signoff: 14 of 17 steps passed (B0)
+
+B0's flat timing read the B0 cluster's netlist and SPEF on A0's top: it
+counted 32,688 register and memory clock pins, 32 more than A0 (the added
+flop of each PE in eight clusters), with the same slacks and skew as A0,
+and wrote its reports to ``build/pea_top_b0/reports`` without touching
+A0's.
