@@ -247,12 +247,12 @@ match the pins listed::
     pin_order: FAIL the DEF has no UNITS, DIEAREA or PINS section
     pin_order: FAIL PINS gives 304 pins but lists 303
 
-B0 steps with the ECO's and the bench's branches merged
--------------------------------------------------------
+B0 steps with the ECO's make includes
+-------------------------------------
 
-The B0 steps were tried in a scratch clone in which this branch, the
-ECO's and the bench's were merged (the includes in that order: ``b0.mk``,
-``eco.mk``, then ``signoff.mk``), on the same build folder. The sign-off
+The B0 steps were tried in a scratch clone that had the B0 ECO's and
+bench's work merged in, with the includes in the order ``b0.mk``,
+``eco.mk``, ``signoff.mk``, on the same build folder. The sign-off
 command was replaced by ``false``, so no sign-off run was made::
 
     make signoff REVISIONS=B0 SIGNOFF_DIR=build/signoff_b0trial SIGNOFF_PARALLEL=1 SIGNOFF_FIRST_THREADS=4 \
