@@ -756,7 +756,7 @@ the cluster stays open for the switch and the spine interface.
    * - West PE bay
      - PE0 (north), PE1 (south)
      -
-     - 14.8
+     - 13.71
    * - West context
      - context memories of PE0 over PE1
      - R0, pins west
@@ -764,7 +764,7 @@ the cluster stays open for the switch and the spine interface.
    * - Centre
      - slot table at the north, sequencer and switch below it
      -
-     - about 16
+     - 16.0
    * - East context
      - context memories of PE2 over PE3
      - MY, pins east
@@ -772,14 +772,14 @@ the cluster stays open for the switch and the spine interface.
    * - East PE bay
      - PE2 (north), PE3 (south)
      -
-     - 14.8
+     - 13.71
    * - East data
      - data memories of PE2 over PE3
      - R0, pins west
      - 8.36
 
 Each PE sits in a bay between its two SRAMs, whose pins face it from both
-sides. A band along the south edge, 16.4 um deep, holds the spine
+sides. A band along the south edge, 14.28 um deep, holds the spine
 interface registers, with the link registers at its west and east ends.
 Pins are placed by interface: clock, reset, slot broadcast, load bus,
 ingress, egress, status and the scan controls on the south edge; the west
@@ -791,14 +791,16 @@ pulls each ``dm_we_s2`` register beside it.
 
 The plan's first cut was 128 by 97 um for 26,000 cells. The cluster places
 15,332 cells and 2,140 taps, so that outline placed at only 28.9%. The
-outline was resized from the placed area, with 25% growth from placement to
-the routed block taken until a routed run measures it: the core less the
-memories must be about 2,345 x 1.25 / 0.53 = 5,530 um2. Narrowing the die at
-the planned height overflowed the global route at the foot of the centre
-column, because horizontal wires cross a memory column only below it and in
-the gap between its two memories. The die was made taller and the gap wider,
-which gives the final outline of 95.742 by 102.6 um, with 2.16 um between
-stacked memories. The run records give each step.
+first resized outline, 95.742 by 102.6 um, took 25% growth from placement
+to the routed block before any block was routed. It routed at 48.9%,
+because the block grew by 15% (2,357 to 2,707 um2 of cells and taps). The
+outline is now 93.582 by 100.44 um (9,399 um2): the core less the memories
+is 5,116 um2, which the routed block's 2,700 um2 fill to 53%. The PE bays
+take 13.71 um each, the least that leaves the B0 room between the pin
+strips of the two memories, and the centre column keeps its 16 um, since
+at 14.6 um the global route overflowed where wires cross into it from both
+stack gaps. The stack gaps stay 2.16 um, and the south band is what is
+left, 14.28 um. The run records give each step.
 
 Top floorplan
 -------------
@@ -825,9 +827,13 @@ Utilization
 
 Utilization is the area of the placed standard cells (logic, buffers,
 clock tree cells and taps, but no fill or decap) over the core area less
-the macros. The cluster outline is sized so that this is 53% in the routed
-cluster. The sign-off command's ``utilisation_pct`` counts the macros too
-and reads about 17 points higher on the same layout.
+the macros. The target is 53% in the routed cluster, within 3 points, and
+the outline is sized for it with the growth from placement to the routed
+block that a routed run measured (1.15). The routed cluster at 93.582 by
+100.44 um measures 52.7% (floorplan check on the final DEF, run record
+``runs/cluster_outline_53.rst``). The sign-off command's
+``utilisation_pct`` counts the macros too and reads about 22 points higher
+on the same layout.
 
 Power grid
 ----------
