@@ -240,3 +240,86 @@ named below.
        stalls with exactly the model's 11 - P beats still in the array,
        and the run completes when the next frame comes.
      - settled in the specification, passes
+
+
+Review of the signed-off layout
+-------------------------------
+
+A reading of the first signed-off layouts against the requirements found
+six more cases. Each was worked on the layout as built, with the run or
+test named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 25 27 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The floorplan check in CI passed a cluster that routed at 48.9%. It
+       took placed utilization times 1.25 as the routed figure, while the
+       signed-off cluster grew by 1.157 from placement.
+     - medium
+     - The check takes the growth measured on the routed 95.742 x 102.6
+       um cluster (1.15, 2,357 to 2,707 um2), and the settings say so.
+     - The check fails on that cluster's placed DEF at 48.9% expected
+       (runs/checks_bad_inputs.rst), and passes the resized cluster at
+       52.7% routed.
+     - fixed, passes
+   * - F2
+     - Hold repair put about five buffers in front of every memory input,
+       in the pin strips where pin access is short. The memory clock pins
+       came 9 to 21 ps after the registers at SS, one buffer and a 25 fF
+       pin after their leaf.
+     - medium
+     - Each memory's clock buffer is fed one tree level above the leaves,
+       beside a tree buffer with no memory between it and the pin. The
+       memory's own 55 ps hold check stays, paid by buffers.
+     - runs/cluster_memory_clock.rst: hold buffers in front of memory
+       inputs 1,468 to 936, in the block 2,666 to 2,000 on the same
+       placement.
+     - fixed
+   * - F3
+     - The routed top had 62,482 cells against 37,563 synthesized, with
+       about 6,000 hold buffers and 12,000 repair buffers.
+     - medium
+     - The top's layout stages no longer buffer against crosstalk, which
+       no limit asks for, and hold is repaired from the global route on,
+       after the delay lines are trimmed. The hold classes and where their
+       clock paths part are recorded; the 5% derate on unshared clock at
+       input ports and at the ``cfg_clk`` crossings sets most of the rest.
+     - runs/pea_top_buffers.rst: 62,490 to 49,414 cells on the top of the
+       old cluster; the top on the resized cluster in the sign-off record.
+     - fixed
+   * - F4
+     - There was no ``make signoff``: the README gave five commands by
+       hand.
+     - medium
+     - ``make signoff`` lays out both levels of A0 and B0 from the
+       checkout, runs the sign-off command at each level and every own
+       check, writes one line a step and exits non-zero on any miss.
+     - Seen failing on a missing configuration
+       (runs/checks_bad_inputs.rst); the clean run in
+       runs/make_signoff.rst.
+     - fixed
+   * - F5
+     - The specification said the outline was sized for 53% routed, while
+       the routed figure was 48.9%.
+     - low
+     - The specification gives the target and the measured figure apart,
+       with the run that measured it.
+     - Specification, "Utilization"; runs/cluster_outline_53.rst.
+     - fixed
+   * - F6
+     - The open item ``planned_cells_limit`` named no miss: the locked
+       counts are the size check's ceiling, set at twice the estimates on
+       purpose.
+     - low
+     - The specification states the planned sizes as measured, and the
+       row is gone.
+     - Specification, "Cell counts".
+     - fixed
