@@ -806,10 +806,10 @@ Top floorplan
 -------------
 
 The top is one row of eight clusters, all in R0, above the spine. With the
-cluster at 95.742 um the pitch is 103.68 um, rounded to the 0.432 um grid on
+cluster at 93.582 um the pitch is 101.52 um, rounded to the 0.432 um grid on
 which the sites and the M3 and M5 tracks of both levels meet, so the
 channels are 7.938 um wide. An aspect ratio of 6:1 sets the die at
-831.708 by 139.32 um (5.97:1), and the spine below the clusters is 36.72 um
+814.428 by 135.0 um (6.03:1), and the spine below the clusters is 34.56 um
 tall. The AXI4-Lite slave, command sequencer, slot counter and ingress FIFO
 sit at the west end of the spine beside their pins, and the egress FIFO at
 the east end. Each tap is held in a band under its own cluster, and each
@@ -894,10 +894,10 @@ ground strap within half a pitch that lies inside its row.
 Over each cluster the top adds M7 straps of its own, placed on the
 cluster's pin pairs, so that the current of every pin climbs from M5 to M8
 without running along M6. An M6 pair straddles the middle of the cluster
-pins (y = 88.02 um), where the sign-off solver draws each cluster's
+pins (y = 84.78 um), where the sign-off solver draws each cluster's
 current.
 
-The top is fed at bumps on M9. The bump sites lie on a grid of 34.56 um
+The top is fed at bumps on M9. The bump sites lie on a grid of 33.84 um
 along the array (a third of the cluster pitch) by 40 um across it, from
 (18.414, 8.02) um, four rows of 24, with VDD and VSS alternating like a
 checkerboard. Each pad is 16 um square, and the sign-off takes its feed

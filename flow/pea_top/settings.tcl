@@ -26,7 +26,7 @@ set tap_distance 25
 # Power grid: M1 rails, M3 and M5 straps where the rows are, M6 to M9 over all.
 # Cuts between M6 and M7 and between M8 and M9 keep the deck's via spacing.
 # The sign-off solver draws each cluster's current at the middle of its M5
-# pins (y = 88.02), so an M6 pair straddles that line and M7 straps of the
+# pins (y = 34.56 + 100.44 / 2 = 84.78), so an M6 pair straddles that line and M7 straps of the
 # clusters' own grid stand over the pin pairs; M8 and M9 carry power only.
 set rail_width 0.018
 set m3_strap_width 0.090
@@ -39,7 +39,7 @@ set m5_strap_offset 1.2
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 4.32
-set m6_strap_offset 1.468
+set m6_strap_offset 2.364
 set m7_strap_width 0.544
 set m7_strap_spacing 0.192
 set m7_strap_pitch 5.4
@@ -59,10 +59,10 @@ set m9_strap_pitch 5.2
 set m9_strap_offset 4.0
 set m9_cut_pitch 0.114
 
-# Bumps: VDD and VSS alternate on a 34.56 x 40 um grid, three columns to a
+# Bumps: VDD and VSS alternate on a 33.84 x 40 um grid, three columns to a
 # cluster pitch. Sign-off takes points every 4 um along the M9 straps under
 # each 16 um pad (flow/pea_top/bump_sources.py).
-set bump_pitch_x 34.56
+set bump_pitch_x 33.84
 set bump_pitch_y 40.0
 set bump_origin_x 18.414
 set bump_origin_y 8.02
