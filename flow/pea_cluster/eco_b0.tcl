@@ -119,12 +119,15 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 
 # New logic of each PE. The flop holds write_allowed_s2 itself, so that it
-# pairs with the register of the same name in the changed RTL, and the
-# inverter gives the gate its true value from the flop's QN.
+# pairs with the register of the same name in the changed RTL. The gate
+# takes the complements that both flops give on QN: ~dm_we_s2 | ~allowed
+# stands for ~(dm_we_s2 & write_allowed_s2) wherever ~dm_we_s2 was read.
+# It sits in the room beside dm_we_s2, ahead of the wire to dm_we_s3, so the
+# reset path into dm_we_s3, its tightest, gains nothing. At the end of that
+# wire, the gate cost the routed 93.582 x 100.44 um cluster 229 ps of setup.
 set flop_master [[[dict get $registers [lindex $pes 0] dm_we_s2] getMaster] getName]
 set nand_master NAND2x1_ASAP7_75t_R
-set inverter_master INVx1_ASAP7_75t_R
-set and_master AND2x2_ASAP7_75t_R
+set or_master OR2x2_ASAP7_75t_R
 set scan_enable [[$block findBTerm scan_en] getNet]
 set touched {}
 set added {}
@@ -162,12 +165,10 @@ foreach pe $pes {
   # write_allowed_s2 <= ~pred | flag, which is NAND(pred, ~flag)
   set nand [odb::dbInst_create $block [master $nand_master] ${prefix}b0_allowed_gate]
   set flop [odb::dbInst_create $block [master $flop_master] "${prefix}write_allowed_s2\$_DFF_P_"]
-  set inverter [odb::dbInst_create $block [master $inverter_master] ${prefix}b0_allowed_inverter]
-  set gate [odb::dbInst_create $block [master $and_master] ${prefix}b0_write_gate]
+  set gate [odb::dbInst_create $block [master $or_master] ${prefix}b0_write_gate]
   set allowed_d [odb::dbNet_create $block ${prefix}b0_allowed_d]
   set allowed_n [odb::dbNet_create $block ${prefix}b0_allowed_n]
-  set allowed [odb::dbNet_create $block ${prefix}b0_allowed]
-  set gated_d [odb::dbNet_create $block ${prefix}b0_write_enable_d]
+  set gated_n [odb::dbNet_create $block ${prefix}b0_write_enable_n]
 
   [$nand findITerm A] connect $predicate
   [$nand findITerm B] connect $flag_inverted
@@ -176,16 +177,6 @@ foreach pe $pes {
   [$flop findITerm CLK] connect $clock
   [$flop findITerm SE] connect $enable
   [$flop findITerm QN] connect $allowed_n
-  [$inverter findITerm A] connect $allowed_n
-  [$inverter findITerm Y] connect $allowed
-
-  # dm_we_s3 <= dm_we_s2 & write_allowed_s2, behind its synchronous reset
-  set write_enable_pin [$write_enable_s3 findITerm D]
-  $write_enable_pin disconnect
-  [$gate findITerm A] connect $write_enable_d
-  [$gate findITerm B] connect $allowed
-  [$gate findITerm Y] connect $gated_d
-  $write_enable_pin connect $gated_d
 
   # Scan: the flop follows dm_we_s2 in its chain, on the same clock branch,
   # so it needs no lockup latch
@@ -263,11 +254,31 @@ foreach pe $pes {
   [$flop findITerm SI] connect $scan_net
   $scan_pin connect $allowed_n
 
+  # dm_we_s3 <= dm_we_s2 & write_allowed_s2: every other reader of
+  # dm_we_s2's QN, which leads to dm_we_s3 behind its synchronous reset,
+  # reads the gate instead
+  set readers {}
+  foreach iterm [$scan_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $flop} {
+      lappend readers $iterm
+    }
+  }
+  if {[llength $readers] == 0} {
+    error "eco_b0: [$write_enable_s2 getName] has no reader besides its scan path"
+  }
+  foreach iterm $readers {
+    $iterm disconnect
+    $iterm connect $gated_n
+  }
+  [$gate findITerm A] connect $scan_net
+  [$gate findITerm B] connect $allowed_n
+  [$gate findITerm Y] connect $gated_n
+
   # Into the room: the flop on the side of dm_we_s2, the gates towards the memory
   lassign [dict get $registers $pe room] x_min y_min x_max y_max
   lassign [centre [$write_enable_s2 getBBox]] register_x register_y
   set step [expr {($x_max - $x_min) / 5}]
-  set order [expr {$register_x < $x_min ? [list $flop $inverter $gate $nand] : [list $nand $gate $inverter $flop]}]
+  set order [expr {$register_x < $x_min ? [list $flop $gate $nand] : [list $nand $gate $flop]}]
   set column 1
   foreach inst $order {
     $inst setLocation [expr {$x_min + $column * $step}] [expr {($y_min + $y_max) / 2}]
@@ -275,8 +286,8 @@ foreach pe $pes {
     incr column
   }
 
-  lappend touched $predicate $flag_inverted $clock $enable $write_enable_d $scan_net $allowed_d $allowed_n $allowed $gated_d
-  lappend added $nand $flop $inverter $gate
+  lappend touched $predicate $flag_inverted $clock $enable $scan_net $allowed_d $allowed_n $gated_n
+  lappend added $nand $flop $gate
   lappend new_flops [list $chain $index $flop [lindex $here 4]]
   puts "eco_b0: PE $pe, [$flop getName] on [$clock getName], chain $chain after [$write_enable_s2 getName]"
 }

@@ -66,6 +66,7 @@ set cts_memory_buffer BUFx6f_ASAP7_75t_R
 set memory_clock_strap_layer M5
 set memory_clock_levels_up 1
 set memory_clock_reach 50
+set memory_clock_spread 5.4
 set tree_buffer_strap_reach 2.7
 set hold_margin 10
 
