@@ -18,46 +18,6 @@ if {[detailed_route_num_drvs] > 0} {
   detailed_route -output_drc $report_dir/drc.rpt -verbose 1
 }
 
-# What the router leaves after its passes is a few nets locked against each
-# other where wires leave the stack gaps, and its repair passes only shift
-# them around. The nets of each marker lose their wires and are routed
-# again, which settles most of them, for at most route_repair_rounds rounds.
-proc marker_nets {report} {
-  set block [ord::get_db_block]
-  set handle [open $report]
-  set nets {}
-  foreach line [split [read $handle] "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-          lappend nets $net
-        }
-      }
-    }
-  }
-  close $handle
-  return $nets
-}
-
-for {set round 1} {$round <= $route_repair_rounds && [detailed_route_num_drvs] > 0} {incr round} {
-  set nets [marker_nets $report_dir/drc.rpt]
-  if {[llength $nets] == 0} {
-    error "route: [detailed_route_num_drvs] violations, but $report_dir/drc.rpt names no net"
-  }
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "route: round $round takes up the wires of [llength $nets] nets"
-  detailed_route -output_drc $report_dir/drc.rpt -verbose 1
-}
-
 # The kit's LEF has no antenna rules, so the check counts none; a rule
 # that a later kit brings is repaired with metal bridges
 set antennas [check_antennas -report_file $report_dir/antenna.rpt]
@@ -80,6 +40,15 @@ report_worst_slack -min >> $report_dir/timing_routed.txt
 # constrained path starts at these inputs, and their nets only add coupling.
 unset_case_analysis [get_ports $test_inputs]
 repair_routed_timing -hold_margin $hold_margin -extract_args $extraction
+
+# A repair buffer can be left driving a long wire across a memory column
+# (57 um and 422 ps of slew on the 93.582 x 100.44 um cluster), which the
+# first repair reports and leaves. One more round takes such nets.
+with_output_to_variable slews {report_check_types -max_slew -violators}
+if {[regexp {VIOLATED} $slews]} {
+  puts "route: slew violations left after repair, repairing again"
+  repair_routed_timing -hold_margin $hold_margin -extract_args $extraction
+}
 load_clocked_constraints
 
 extract_parasitics {*}$extraction -for_timing

@@ -72,7 +72,6 @@ set hold_margin 10
 
 # Routing
 set min_routing_layer M2
-set route_repair_rounds 4
 set max_routing_layer M5
 set filler_cells {FILLER*}
 

@@ -112,7 +112,6 @@ set hold_margin 0
 
 # Routing
 set min_routing_layer M2
-set route_repair_rounds 4
 set max_routing_layer M7
 set filler_cells {FILLER*}
 
