@@ -6,6 +6,9 @@ STEP_DIR := $(SIGNOFF_DIR)/steps
 SIGNOFF_STEP = python3 $(FLOW_DIR)/signoff_step.py --folder $(STEP_DIR)
 STEP_MAKE = $(MAKE) --no-print-directory -j1
 
+# A run after a change that moves the main figures gives SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
+
 SIGNOFF_CONFIG_pea_cluster ?= signoff/pea_cluster.toml
 SIGNOFF_CONFIG_pea_top ?= signoff/pea_top.toml
 SIGNOFF_CONFIG_pea_cluster_b0 ?= signoff/pea_cluster_b0.toml
@@ -88,9 +91,9 @@ $(eval $(call signoff_step,a0_top_layout,a0_cluster_layout,,\
 
 ifneq ($(filter A0,$(REVISIONS)),)
 $(eval $(call signoff_step,a0_cluster_signoff,a0_cluster_layout,,\
-  $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_cluster) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_cluster,verdict))
+  $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_cluster) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_cluster,verdict))
 $(eval $(call signoff_step,a0_top_signoff,a0_top_layout,a0_cluster_signoff,\
-  $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_top) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_top,verdict))
+  $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_top) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_top,verdict))
 $(eval $(call signoff_step,a0_flat_timing,a0_top_layout,,\
   $(STEP_MAKE) flat-timing BLOCK=pea_top $(CHECK_SETTINGS)))
 $(eval $(call signoff_step,a0_clocks,a0_top_layout,,\
@@ -107,11 +110,11 @@ $(eval $(call signoff_step,b0_sources,,,\
 $(eval $(call signoff_step,b0_cluster_layout,a0_cluster_layout b0_sources,,\
   $(STEP_MAKE) $(B0_CLUSTER_TARGETS) $(LAYOUT_THREADS)))
 $(eval $(call signoff_step,b0_cluster_signoff,b0_cluster_layout,,\
-  $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_cluster_b0) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_cluster_b0,verdict))
+  $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_cluster_b0) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_cluster_b0,verdict))
 $(eval $(call signoff_step,b0_top_layout,b0_cluster_layout a0_top_layout,,\
   $(STEP_MAKE) $(B0_TOP_TARGETS) $(LAYOUT_THREADS)))
 $(eval $(call signoff_step,b0_top_signoff,b0_top_layout,b0_cluster_signoff,\
-  $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_top_b0) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_top_b0,verdict))
+  $(SIGNOFF) run $(SIGNOFF_CONFIG_pea_top_b0) $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pea_top_b0,verdict))
 $(eval $(call signoff_step,b0_flat_timing,a0_top_layout b0_cluster_layout,,\
   $(STEP_MAKE) flat-timing BLOCK=pea_top $(B0_TOP_SETTINGS) $(CHECK_SETTINGS)))
 $(eval $(call signoff_step,b0_clocks,a0_top_layout b0_cluster_layout,,\
