@@ -121,7 +121,6 @@ foreach swire [[$block findNet VSS] getSWires] {
   }
 }
 set ground_straps [lsort -integer -unique $ground_straps]
-set sharing [dict create]
 foreach entry $memory_clocks {
   lassign $entry iterm root
   if {![dict exists $leaves $root]} {
@@ -181,15 +180,6 @@ foreach entry $memory_clocks {
   }
   $iterm connect $feed
   lassign [centre [$beside getBBox]] x y
-
-  # The buffers that share a tree buffer stand one strap pitch apart, in
-  # line towards their pins. Three of them beside their tree buffer drew
-  # the cluster's worst static drop (1.13% on VDD).
-  if {$beside ne $nearest} {
-    dict incr sharing $beside
-    set step [expr {round([dict get $sharing $beside] * $memory_clock_spread * $dbu)}]
-    set x [expr {$pin_x < $x ? $x - $step : $x + $step}]
-  }
 
   # Fed from the leaf's own feed, the buffer stands in front of the pin,
   # past the memory's halo, on the first ground strap towards the logic.

@@ -66,12 +66,15 @@ set cts_memory_buffer BUFx6f_ASAP7_75t_R
 set memory_clock_strap_layer M5
 set memory_clock_levels_up 1
 set memory_clock_reach 50
-set memory_clock_spread 5.4
 set tree_buffer_strap_reach 2.7
 set hold_margin 10
 
 # Routing
 set min_routing_layer M2
+
+# Memory clock buffers that share a feed move this far apart on the routed
+# block, on rows of their own (flow/pea_cluster/route_repair.tcl)
+set memory_clock_spread 1.08
 set max_routing_layer M5
 set filler_cells {FILLER*}
 
