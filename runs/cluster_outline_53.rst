@@ -124,6 +124,54 @@ exactly at 4 threads (same clock tree database, same global route).
 The detailed route took 13.5 minutes, and the repair on the extracted
 routes another 10, against about 5 for the larger outline.
 
+Static drop of the resized cluster
+----------------------------------
+
+The first sign-off run of this outline (commit 1e03c70, the flow of
+trial tN) passed 26 checks and failed two::
+
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 1.1264 % (at most 1), 7.88 mV at clkbuf_4_4__f__0336_ (20.358, 83.97)
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst load_slew2133/A 0.4243 ns (at most 0.32)
+
+The drop sits where a PE's three memory clock buffers stand beside the
+tree buffer whose feed they share, each within 1.5 um of it (the memory
+clock change of ``cluster_memory_clock.rst`` put them there). The slew
+is a repair buffer left driving 57 um of wire across both context
+columns (52 fF, 422 ps).
+
+The slew got a second repair round on the routes when the first leaves
+slew violations; in trial tX that round ran and the route closed at 0
+violations again. The drop got three attempts, none adopted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - 1
+     - clock tree stage: buffers that share a tree buffer stand one strap
+       pitch (5.4 um) apart along the row, towards their pins
+     - detailed routing stopped at 20 to 40 violations (the buffers
+       crowded the pin strips at the stack gaps)
+   * - 2
+     - clock tree stage: the same buffers on rows of their own, 1.08 um
+       and 0.54 um apart (two trials, tV and tW)
+     - detailed routing stopped at 21 to 42 violations in both
+   * - 3
+     - on the routed block (trial tX): the buffers moved 1.08 um apart on
+       rows of their own, only their nets routed again
+     - routed clean, but the router pushed a neighbouring net from 33 to
+       118 um, and setup fell to -177.1 ps in the flow's report
+
+The three show the same limit: at 52.7% this cluster routes only on
+draws close to the one that closed, and any change to the clock tree
+moves the routes as much as a new draw does. The drop of 1.126% on VDD
+stays open with its cause, beside the cluster's own 1.0% budget; the sum
+over both levels against 3% is in the sign-off records.
+
 Not checked here
 ----------------
 
