@@ -148,7 +148,7 @@ and says whether that test exists yet.
        is kept; it closes the enable at ``dm_we_s3``.
      - The B0 ECO run record with its cell counts, and the B0 bench run
        ``+test=predicate_b0`` of predicated writes.
-     - open (B0 not started)
+     - B0 built by the ECO, passes its bench and its proof
    * - R12
      - A reset asserted mid-cycle leaves a registered ready high until the
        next edge, so a transfer is accepted by logic in reset and gets no

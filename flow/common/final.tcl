@@ -6,12 +6,6 @@ load_clocked_constraints
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# A level's own repairs on the routed block, ahead of fill
-set repairs $::env(FLOW_DIR)/$block/route_repair.tcl
-if {[file exists $repairs]} {
-  source $repairs
-}
-
 # Fill every gap in the rows. Decap cells are left out, since added after
 # routing they can break spacing to the wires.
 filler_placement $filler_cells

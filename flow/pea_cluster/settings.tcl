@@ -71,10 +71,6 @@ set hold_margin 10
 
 # Routing
 set min_routing_layer M2
-
-# Memory clock buffers that share a feed move this far apart on the routed
-# block, on rows of their own (flow/pea_cluster/route_repair.tcl)
-set memory_clock_spread 1.08
 set max_routing_layer M5
 set filler_cells {FILLER*}
 
