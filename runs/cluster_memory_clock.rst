@@ -97,6 +97,17 @@ About 750 of the remaining hold buffers sit right behind input ports
 (196 on ``ld_data``, 138 on ``le_in_data``, 136 on ``scan_in``), whose
 minimum input delays follow the tree under the port budgets.
 
+Cost
+----
+
+On the resized cluster (``cluster_outline_53.rst``) a PE's three memory
+clock buffers stand within 1.5 um of the tree buffer whose feed they
+share, and that spot gives the cluster's worst static drop, 1.129% on VDD
+against the cluster's 1.0%. Before the change the buffers stood in front
+of the memory pins on the ground straps, and the worst drop was 0.923% on
+VSS. Three attempts to move them apart are in the outline's record; none
+was adopted, and the drop stays open.
+
 Not done
 --------
 
