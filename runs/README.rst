@@ -469,3 +469,57 @@ estimate.
      -
      -
      -
+   * - `Memory clocks one tree level up, 95.742 x 102.6 um <cluster_memory_clock.rst>`_
+     - cts
+     - not judged
+     -
+     - hold buffers 2,666 to 2,000
+     -
+     -
+     -
+     - 936 hold buffers in front of memory inputs (1,468 before)
+   * - `Outline trials tA to tO toward 9,400 um2 <cluster_outline_53.rst>`_
+     - global or detailed route
+     -
+     -
+     -
+     - 134% to 147% tightest; overflow in tC, tG, tJ, tK
+     - 20 to 48 left in the trials that were routed and stopped
+     -
+     -
+   * - `Cluster at 93.582 x 100.44 um, trial tN (commit 1e03c70) <cluster_outline_53.rst>`_
+     - final
+     - +7.3 (flow)
+     - 0
+     - +1.7 (flow)
+     - none; 139% tightest, 7.4% of the die over 100%
+     - 0
+     - 2,698 (52.7%)
+     - 19,290 and 2,112 taps
+   * - `First sign-off of the resized cluster (commit 1e03c70) <cluster_outline_53.rst>`_
+     - sign-off
+     - +65.5
+     - 0
+     - +14.5
+     -
+     - pass
+     - 2,636 (sign-off's count)
+     - FAIL: VDD drop 1.126%, one slew 0.424 ns
+   * - `VDD drop attempts 1 to 3 <cluster_outline_53.rst>`_
+     - route or final
+     - -177.1 (flow) in attempt 3
+     -
+     -
+     -
+     - 20 to 42 left in attempts 1 and 2
+     -
+     -
+   * - `Cluster with a second repair round, trial tX <cluster_outline_53.rst>`_
+     - final, sign-off slack, electrical, ir
+     - +65.6
+     - 0
+     - +14.5
+     -
+     - 0
+     -
+     - electrical passes; VDD drop 1.129%
