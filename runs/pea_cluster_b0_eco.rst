@@ -2,14 +2,20 @@ B0 ECO on the routed cluster
 ============================
 
 B0 closes a predicated data memory write when the PE's compare flag is
-clear. The change was made by ``make b0-eco`` on A0's routed cluster
-(``build/pea_cluster/final.odb``, 19,304 cells, setup +26.7 ps and hold
-+10.1 ps in the flow's own report), and the result was written to
-``build/pea_cluster_b0/``. Each PE got four cells in its B0 room: the flop
-``write_allowed_s2``, a NAND2 of ``rd_out[63]`` and the flag's QN in front
-of it, an inverter behind it, and an AND2 in front of ``dm_we_s3``. The
-flop sits on the clock leaf of ``dm_we_s2`` and follows it in its scan
-chain.
+clear. ``make b0-eco`` makes the change on A0's routed cluster
+(``build/pea_cluster/final.odb``) and writes the result to
+``build/pea_cluster_b0/``. The figures below are from the clean
+``make signoff`` run (``make_signoff.rst``), on the 93.582 x 100.44 um
+cluster (19,290 cells and 2,112 taps, setup +7.4 ps and hold +1.8 ps in
+the flow's own report).
+
+Each PE gets three cells in its B0 room: the flop ``write_allowed_s2``, a
+NAND2 of ``rd_out[63]`` and the flag's QN in front of it, and an OR2 of the
+two flops' QN outputs, ``~dm_we_s2 | ~write_allowed_s2``, which takes the
+place of ``dm_we_s2``'s QN for every reader but the scan path. That reader
+leads to ``dm_we_s3`` behind its synchronous reset, so ``dm_we_s3`` loads
+``dm_we_s2 & write_allowed_s2``. The flop sits on the clock leaf of
+``dm_we_s2`` and follows it in its scan chain.
 
 .. list-table::
    :header-rows: 1
@@ -17,40 +23,49 @@ chain.
    * - PE
      - Clock leaf
      - Chain
-     - Next element
    * - 0
-     - ``clknet_leaf_18__0336_`` (19 flops in A0)
-     - 16 (132 flops)
-     - ``product_sum[8]``
+     - ``clknet_leaf_113__0336_``
+     - 16
    * - 1
-     - ``clknet_leaf_6__0336_`` (24 flops)
-     - 11 (132 flops)
-     - ``operand_b[1]``
+     - ``clknet_leaf_90__0336_``
+     - 10
    * - 2
-     - ``clknet_leaf_46__0336_`` (24 flops)
-     - 15 (131 flops)
-     - ``register_file[0][2]``
+     - ``clknet_leaf_67__0336_``
+     - 16
    * - 3
-     - ``clknet_leaf_90__0336_`` (24 flops)
-     - 9 (131 flops)
-     - ``dst_s4[2]``
+     - ``clknet_leaf_61__0336_``
+     - 10
 
 The script's counts (``reports/eco_b0/eco.txt``)::
 
-    cells added 16
+    cells added 12
     cells moved 0
     cells resized 0
     cells removed 0
-    nets rerouted 40 (wires removed by the ECO)
-    fill removed 0, added 3920
-    cells added or moved 16 (at most 150)
-    new paths: worst setup slack 128.02 ps, worst hold slack 14.56 ps
+    nets rerouted 32 (wires removed by the ECO)
+    fill removed 0, added 3928
+    cells added or moved 12 (at most 150)
+    new paths: worst setup slack 25.03 ps, worst hold slack 11.53 ps
 
-The rooms held no fill, since the floorplan's blockage had kept the fill
-out, so the 3,920 fill cells are the rest of the four rooms after the new
-cells. Sign-off counts 56 nets rerouted: the 40 above (16 of them new) and
-16 more that the router rewired beside them, as a comparison of the two
-DEFs shows. The whole ECO, detailed route included, took 21 s.
+The ECO, detailed route included, takes under a minute. The B0 chain list
+holds 2,615 flops, four more than A0's.
+
+Gate at the end of the wire
+---------------------------
+
+The first form of the script put an AND2 in the room in front of
+``dm_we_s3``'s D pin, with an inverter after the flop. On the resized
+cluster ``dm_we_s3`` stands about 30 um from the room, and the path from
+the reset register into ``dm_we_s3`` already had only a few ps of setup in
+A0 (eight hold buffers in front of the pin). The gate driving that wire
+made it miss by far, and the script stopped before writing anything::
+
+    eco_b0: new paths, worst setup slack -229.42 ps, worst hold slack -102.65 ps
+    Error: eco_b0.tcl, 372 eco_b0: a new path misses timing, see build/pea_cluster_b0/reports/eco_b0/eco_paths.txt
+
+The gate now stands ahead of the wire, on ``dm_we_s2``'s side, where
+``dm_we_s2`` itself has time to spare, and the reset path into
+``dm_we_s3`` is untouched. That also saves the inverter.
 
 First try and fix
 -----------------
