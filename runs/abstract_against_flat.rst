@@ -172,3 +172,25 @@ Only the functional mode was compared, on the ten worst pins of each side
 at each corner. Setup at FF, hold at SS and the typical view were not
 compared, nor was B0. The memories keep their typical views with the 10%
 derate, so every figure here that involves a memory is an estimate.
+
+On the resized cluster
+----------------------
+
+The comparison was run again on the builds of the clean ``make signoff``
+run at commit 0e7233d (``make abstract-against-flat BLOCK=pea_top``, then
+``abstract-against-flat-fast``, since the slow corner's failure stops the
+target). It fails at both corners, on scan pins only:
+
+* setup at SS: the view is optimistic at two scan outputs of cluster 7,
+  by 4.6 ps (``scan_out[7]``, 55.0 ps with the view, 50.4 ps flat) and
+  6.8 ps (``scan_out[3]``, 59.3 against 52.5 ps);
+* hold at FF: the view is optimistic at eight scan inputs of cluster 0, by
+  3.7 to 9.1 ps (``scan_in[8]``, 56.6 ps with the view, 47.5 ps flat).
+
+Every other pin compared is pessimistic in the view, as before, up to
+150.8 ps (``scan_in[19]``, whose view slack is -17.8 ps against 133.0 ps
+flat). Flat timing, which the own checks hold to, passes at both corners
+(+82.9 ps setup at SS, +7.8 ps hold at FF), so no path fails; but the
+cluster's view does not bound its scan paths from above, and an
+integrator who times only against the view would see up to 9 ps more hold
+slack at the scan inputs than there is. The cause was not traced.
