@@ -523,3 +523,21 @@ estimate.
      - 0
      -
      - electrical passes; VDD drop 1.129%
+   * - `make signoff from a clean clone, commit 0e7233d <make_signoff.rst>`_
+     - sign-off, all four levels
+     - cluster +65.6; top -29.2
+     - 0 (cluster)
+     - cluster +14.5; flat +7.8
+     -
+     - clusters pass
+     - 2,637.6 (cluster)
+     - clusters OPEN (VDD drop); tops FAIL (slack, VSS drop); flat skew 170.3 ps
+   * - `Top bump grid at 34.56 um on the clean top, IR only <make_signoff.rst>`_
+     - sign-off ir
+     -
+     -
+     -
+     -
+     -
+     -
+     - not finished at the time of this record
