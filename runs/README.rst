@@ -540,4 +540,4 @@ estimate.
      -
      -
      -
-     - not finished at the time of this record
+     - FAIL: VSS drop 2.676% (2.439% at 33.84 um)

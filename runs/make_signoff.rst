@@ -80,8 +80,15 @@ Both now stand in ``signoff/pending`` with their causes as far as they
 are known. The setup miss is timed by the cluster's view, which flat
 timing finds 133 ps pessimistic on that pin; the minimum period is the
 view's own figure of 1,128.6 ps. The VSS drop rose from 1.889% on the old
-top, on a bump grid moved to a third of the new cluster pitch (33.84 um),
-which gives 432 feed points a net where the old grid gave 593.
+top. This build's bump grid follows the new cluster pitch (33.84 um, 432
+feed points a net). The IR check alone, run afterwards on the same top
+with the old pitch of 34.56 um (432 VDD and 420 VSS points), read worse::
+
+    fail drop/VSS: 2.6757 % (at most 2), 18.7 mV at u_cluster7 (762.924, 84.83)
+
+so the pitch is not the cause. The M6 pairs now straddle y = 84.78 um,
+the middle of the new cluster's pins, as the old ones did 88.02 um; what
+else moved the drop was not traced.
 
 Own checks
 ----------
