@@ -67,7 +67,10 @@ clock tree), its goals on cells added and moved (12 and 0), its bench with
 ``+test=predicate_b0``, and its proof against the patched RTL; its only
 open item is the same VDD drop.
 
-The tops' runs, A0 and B0 alike, fail on two checks that were not in
+The tops' runs, A0 and B0 alike, passed lock, size, structure, design,
+rtl, equiv, crossings, bench, placement, coverage, grid, lvs, parasitics,
+electrical, corners, power, macros, exceptions, constrained, clocks, sdc,
+routing, gatesim and mutants, and fail on two checks that were not in
 ``signoff/pending`` when they started::
 
     FAIL  slack        40 of 42 items passed
