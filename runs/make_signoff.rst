@@ -79,8 +79,12 @@ routing, gatesim and mutants, and fail on two checks that were not in
     FAIL  ir           1 of 2 items passed
             fail drop/VSS: 2.4391 % (at most 2), 17.1 mV at u_cluster0 (52.284, 84.83)
 
-Both now stand in ``signoff/pending`` with their causes as far as they
-are known. The setup miss is timed by the cluster's view, which flat
+Their drc, levels, goals and record checks had not ended when the run
+was stopped at the end of the working session, 68 minutes into each top
+run, so the tops' verdict lines, their rows of ``runs/signoff.csv``, the
+IR sums and the summary file were not written; the table above lists the
+steps that had ended. The two failing checks now stand in
+``signoff/pending`` with their causes as far as they are known. The setup miss is timed by the cluster's view, which flat
 timing finds 133 ps pessimistic on that pin; the minimum period is the
 view's own figure of 1,128.6 ps. The VSS drop rose from 1.889% on the old
 top. This build's bump grid follows the new cluster pitch (33.84 um, 432
