@@ -17,6 +17,11 @@ LAYOUT_RUN = $(LAYPNR) -no_splash -exit
 LAYOUT_HOOK := $(firstword $(wildcard tools/layout_hook_$(BLOCK).tcl) tools/layout_hook.tcl)
 export LAYOUT_HOOK
 
+# Settings of the layout tool's own for writing timing views, sourced by
+# flow/common/abstract.tcl after the shared ones
+VIEW_HOOK := tools/view_hook.tcl
+export VIEW_HOOK
+
 # Equivalence of a netlist against the RTL. The checker wants a real
 # folder, not one reached through the build link, with its inputs in in/.
 PROOF_JOB := tools/eqcheck.job.in
@@ -40,6 +45,7 @@ PROOF_CONTROL_RULE = $(if $(filter synth floorplan pdn scan place,$(PROOF_STAGE)
 # Files whose change redoes a stage
 SYNTH_TOOL_FILES := $(SYNTH_SCRIPT)
 LAYOUT_TOOL_FILES := $(sort tools/layout_hook.tcl $(LAYOUT_HOOK))
+VIEW_TOOL_FILES := $(VIEW_HOOK)
 
 # The team's tools must be installed; continuous integration checks first
 TEAM_TOOLS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK)
