@@ -31,6 +31,9 @@ source $platform_dir/setRC.tcl
 if {[info exists ::env(LAYOUT_HOOK)] && [file exists $::env(LAYOUT_HOOK)]} {
   source $::env(LAYOUT_HOOK)
 }
+if {[info exists ::env(VIEW_HOOK)] && [file exists $::env(VIEW_HOOK)]} {
+  source $::env(VIEW_HOOK)
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer M5
