@@ -194,3 +194,71 @@ flat). Flat timing, which the own checks hold to, passes at both corners
 cluster's view does not bound its scan paths from above, and an
 integrator who times only against the view would see up to 9 ps more hold
 slack at the scan inputs than there is. The cause was not traced.
+
+Views from plain table delays
+-----------------------------
+
+The layout steps time with the layout tool's projection of sign-off's
+coupling and stage factors on top of the tables, and the views had been
+written in such a session, so they kept those factors. The top's sign-off
+reads a view as given and adds its own reading of the top, so the
+cluster's share was counted twice. The slow view stated a minimum period
+of 1,130 ps (the top failed ``min_period`` by 17.6 ps), although the
+cluster's own sign-off meets 1.111 ns with 65.6 ps to spare. Timed in
+one session on the routed cluster, the worst setup slack at SS was
++12.1 ps with the projection and +88.6 ps without it, and the worst hold
+at FF +14.5 ps without it, the figure that the cluster's sign-off gives.
+
+The views are now written with the projection off (``tools/view_hook.tcl``,
+sourced by ``flow/common/abstract.tcl``). The slow view's minimum period
+is 1,013 ps. The top was laid out again on these views (commit 18afdec,
+A0 cluster of the clean run at 0e7233d), and sign-off's slack check on it
+(``signoff run signoff/pea_top.toml --only slack,electrical``)::
+
+    PASS  electrical   13 of 13 items passed, 545 s
+    FAIL  slack        42 of 44 items passed, 547 s
+            fail pending/setup/func/SS: nothing fails under the pending row pea_top:slack:setup/func/SS: remove the row
+            fail pending/min_period/func/SS: nothing fails under the pending row pea_top:slack:min_period/func/SS: remove the row
+    figures: period_ns=1.111 setup_slack_ns=0.044452 hold_slack_ns=0.008186
+
+    u_cluster0/core_clk                     1.111000    1.013130    0.097870 (MET)
+
+The two misses are the open-item rows, which no longer match a failure,
+and were removed. ``make abstract-against-flat BLOCK=pea_top`` on this
+top passes at both corners. The view is now slightly pessimistic at every
+pin compared and optimistic by at most 0.3 ps (hold at ``scan_in[8]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Pins
+     - Least slack, view (ps)
+     - Flat minus view (ps)
+   * - Setup at SS, into a cluster
+     - 10
+     - +65.8
+     - +6.3
+   * - Setup at SS, out of a cluster
+     - 10
+     - +199.3
+     - +7.8 to +8.0
+   * - Hold at FF, into a cluster
+     - 10
+     - +68.2
+     - -0.3 to -0.2
+   * - Hold at FF, out of a cluster
+     - 10
+     - +28.2
+     - -0.2 to +10.2
+
+::
+
+    abstract_against_flat: pass, 20 pins at the slow corner, largest difference +8.0 ps
+    abstract_against_flat: pass, 20 pins at the fast corner, largest difference +10.2 ps
+
+The earlier optimism at scan pins came with a top balanced against the
+old views. The same new views read against that old top gave differences
+of up to 40 ps either way at the scan ports, and none at the other pins,
+since the top's port budgets count from the mean clock arrival of the
+registers that the timer sees, which moves when the top is rebuilt.
