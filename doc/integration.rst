@@ -181,7 +181,10 @@ The views leave things out that the level above must know:
 * The netlist without supply pins is for timing and simulation, the one
   with them for LVS.
 
-On the top's worst paths across the cluster pins, the Liberty view is
-pessimistic against flat timing at both corners, by up to 135 ps in
-setup and 35 ps in hold (run record "Cluster view against flat
-timing").
+The Liberty view is written from the table delays with the cluster's
+own derates, without the layout tool's projection of sign-off's coupling
+factors, because the level above applies its own reading. On the top's
+worst paths across the cluster pins, it is pessimistic against flat
+timing by up to 8 ps in setup and 10 ps in hold, and optimistic by at
+most 0.3 ps (run record "Cluster view against flat timing", section
+"Views from plain table delays").
