@@ -25,9 +25,13 @@ set tap_distance 25
 
 # Power grid: M1 rails, M3 and M5 straps where the rows are, M6 to M9 over all.
 # Cuts between M6 and M7 and between M8 and M9 keep the deck's via spacing.
-# The sign-off solver draws each cluster's current at the middle of its M5
-# pins (y = 34.56 + 100.44 / 2 = 84.78), so an M6 pair straddles that line and M7 straps of the
-# clusters' own grid stand over the pin pairs; M8 and M9 carry power only.
+# The sign-off solver draws each cluster's current into every M5 pin at the
+# pin's middle (y = 34.56 + 100.44 / 2 = 84.78). The VDD strap of the M6 pair
+# there (84.828) covers that line and the VSS strap (84.444) does not, so a
+# second VSS strap runs just above the VDD one, as close as the grid
+# generator puts a strap of the other net. Its pitch is the die height, for
+# one strap. M7 straps of the clusters' own grid stand over the pin pairs.
+# M8 and M9 carry power only.
 set rail_width 0.018
 set m3_strap_width 0.090
 set m3_strap_pitch 5.4
@@ -40,6 +44,8 @@ set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 4.32
 set m6_strap_offset 2.364
+set m6_centre_strap_offset 85.3
+set m6_centre_strap_pitch 135.0
 set m7_strap_width 0.544
 set m7_strap_spacing 0.192
 set m7_strap_pitch 5.4
