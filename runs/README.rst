@@ -541,3 +541,12 @@ estimate.
      -
      -
      - FAIL: VSS drop 2.676% (2.439% at 33.84 um)
+   * - `Top with a second VSS M6 strap on the cluster pins' middle, IR and slack only <pea_top_ir.rst>`_
+     - final, sign-off ir and slack
+     - -29.2
+     -
+     - +9.5
+     -
+     - 0
+     -
+     - VSS drop 1.841%, VDD 1.73%; sum with the cluster 2.970% (worst rails)
