@@ -136,7 +136,7 @@ $(eval $(call layout_stage,stitch,$(BUILD_DIR)/place.odb,$(SDC_FILES)))
 # From the clock tree on, every stage times both corners
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/stitch.odb,$(SDC_FILES),slow fast))
 $(eval $(call layout_stage,global_route,$(BUILD_DIR)/cts.odb,$(SDC_FILES),slow fast))
-$(eval $(call layout_stage,route,$(BUILD_DIR)/global_route.odb,$(SDC_FILES),slow fast))
+$(eval $(call layout_stage,route,$(BUILD_DIR)/global_route.odb,$(SDC_FILES) $(FLOW_DIR)/common/clock_detours.tcl,slow fast))
 $(eval $(call layout_stage,final,$(BUILD_DIR)/route.odb,$(SDC_FILES),slow fast))
 
 # GDS: the final DEF with the kit's cell layouts. The memories have LEF

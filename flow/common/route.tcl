@@ -28,6 +28,11 @@ if {$antennas > 0} {
 }
 puts "route: $antennas antenna violations"
 
+# Tree nets that went round a memory, before the repair can build on their
+# late arrival
+source $::env(FLOW_DIR)/common/clock_detours.tcl
+repair_clock_detours $extraction
+
 # Timing on the extracted routes, before and after repair. Each round of
 # repair routes the changed nets and extracts again.
 extract_parasitics {*}$extraction -for_timing
