@@ -32,8 +32,17 @@ proc input_iterms {inst} {
   return $found
 }
 
-proc repair_clock_detours {extraction {detour_limit 40}} {
+proc mean_arrival {iterms} {
+  set sum 0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [pin_arrival [iterm_name $iterm]]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+proc repair_clock_detours {extraction {detour_limit 40} {detour_buffer BUFx2_ASAP7_75t_R}} {
   set block [ord::get_db_block]
+  set chain {}
   extract_parasitics {*}$extraction -for_timing
 
   # Detoured loads of each tree net: late, on a net that the router made
@@ -133,6 +142,67 @@ proc repair_clock_detours {extraction {detour_limit 40}} {
   detailed_placement
   dict for {inst status} $statuses {
     $inst setPlacementStatus $status
+  }
+
+  # The twin's loads should arrive with the loads that stayed on the
+  # driver, and the twin stands nearer the root than the driver did. Small
+  # buffers ahead of the twin make up the difference, one while it is
+  # more than half a stage.
+  set chain_master [[ord::get_db] findMaster $detour_buffer]
+  foreach detour $detours twin $added {
+    lassign $detour net driver late
+    set near {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [$iterm isInputSignal]} {
+        lappend near $iterm
+      }
+    }
+    if {[llength $near] == 0} {
+      continue
+    }
+    set target [mean_arrival $near]
+    set stage_delay 0
+    set head [lindex [input_iterms $twin] 0]
+    for {set stage 0} {$stage < 4} {incr stage} {
+      set deficit [expr {$target - [mean_arrival $late]}]
+      if {$deficit < max(10, $stage_delay / 2)} {
+        break
+      }
+      set feed [$head getNet]
+      set name [$twin getName]_delay$stage
+      set buffer [odb::dbInst_create $block $chain_master $name]
+      set link [odb::dbNet_create $block $name]
+      $link setSigType CLOCK
+      $head disconnect
+      $head connect $link
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $link
+      lassign [box_centre [$twin getBBox]] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $buffer setSourceType TIMING
+      set head [$buffer findITerm A]
+      lappend chain $buffer
+      lappend touched $link
+      set stage_delay [expr {$deficit - ($target - [mean_arrival $late])}]
+      puts "clock_detours: $name ahead of [$twin getName], [format %.1f $stage_delay] ps"
+    }
+    puts "clock_detours: [$twin getName] loads [format %.1f [expr {[mean_arrival $late] - $target}]] ps from the loads that stayed on [$net getName]"
+  }
+  global_connect
+  if {[llength $chain] > 0} {
+    set statuses [dict create]
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $chain $inst] >= 0} {
+        continue
+      }
+      dict set statuses $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    dict for {inst status} $statuses {
+      $inst setPlacementStatus $status
+    }
   }
 
   # Incremental route of the changed nets
