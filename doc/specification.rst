@@ -893,9 +893,11 @@ ground strap within half a pitch that lies inside its row.
 
 Over each cluster the top adds M7 straps of its own, placed on the
 cluster's pin pairs, so that the current of every pin climbs from M5 to M8
-without running along M6. An M6 pair straddles the middle of the cluster
-pins (y = 84.78 um), where the sign-off solver draws each cluster's
-current.
+without running along M6. The sign-off solver draws each cluster's current
+into every M5 pin at the pin's middle (y = 84.78 um). The VDD strap of the
+M6 pair there covers that line, and a second VSS strap runs at y = 85.3 um,
+just above it, so that neither net's current runs along M5 to reach M6
+(run record "VSS drop of the top at the cluster pins").
 
 The top is fed at bumps on M9. The bump sites lie on a grid of 33.84 um
 along the array (a third of the cluster pitch) by 40 um across it, from

@@ -171,7 +171,8 @@ proc repair_clock_detours {extraction {detour_limit 40} {detour_buffer BUFx2_ASA
       set feed [$head getNet]
       set name [$twin getName]_delay$stage
       set buffer [odb::dbInst_create $block $chain_master $name]
-      set link [odb::dbNet_create $block $name]
+      # A net named as an instance reads as unextracted at sign-off
+      set link [odb::dbNet_create $block [$net getName]_far_delay$stage]
       $link setSigType CLOCK
       $head disconnect
       $head connect $link
