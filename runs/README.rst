@@ -550,3 +550,39 @@ estimate.
      - 0
      -
      - VSS drop 1.841%, VDD 1.73%; sum with the cluster 2.970% (worst rails)
+   * - `Top on cluster views from plain table delays, slack and electrical only <abstract_against_flat.rst>`_
+     - final, sign-off slack and electrical
+     - +44.5
+     -
+     - +8.2
+     -
+     -
+     -
+     - minimum period 1,013 ps in the view; view against flat passes (at most 0.3 ps optimistic)
+   * - `Cluster, detoured clock net moved after the repair (dropped) <cluster_clock_detours.rst>`_
+     - ECO stage on the routed cluster
+     - -183.7
+     -
+     - -44.5
+     -
+     - 0
+     -
+     - registers' spread 75.5 ps at SS; hold buffers sized for the late clock
+   * - `Cluster, detoured clock net fed by a twin before the repair <cluster_clock_detours.rst>`_
+     - final, whole sign-off
+     - +65.6
+     - 0
+     - +14.5
+     -
+     - 0
+     -
+     - spread 76.1 ps; flat skew 79.6 ps SS, 62.6 ps FF; VDD 0.75%; electrical FAIL (2 slew pins)
+   * - `Cluster, the twin with a delay stage <cluster_clock_detours.rst>`_
+     - final, whole sign-off
+     - +65.5
+     - 0
+     - +14.5
+     -
+     - 0
+     -
+     - spread 45.2 ps; electrical passes; link net named as its buffer broke netlist reading
