@@ -570,7 +570,7 @@ estimate.
      - registers' spread 75.5 ps at SS; hold buffers sized for the late clock
    * - `Cluster, detoured clock net fed by a twin before the repair <cluster_clock_detours.rst>`_
      - final, whole sign-off
-     - +65.6
+     - +66.6
      - 0
      - +14.5
      -
