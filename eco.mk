@@ -66,9 +66,15 @@ $(B0_TOP_BUILD_DIR)/final.gds: $(TOP_FINAL_DEF) $(B0_BUILD_DIR)/final.gds $(B0_B
 	  MERGE_BLOCK_GDS=$(B0_BUILD_DIR)/final.gds klayout -zz -r $(FLOW_DIR)/pea_top/merge_gds.py 2>&1 \
 	  | tee $(B0_TOP_BUILD_DIR)/logs/gds.log | grep -E 'merge_gds: (ERROR|wrote|pea_cluster)'
 
+# B0's top database is A0's, copied, so that sign-off's frozen check can
+# compare it with A0's (a layout that is its own start is refused)
+$(B0_TOP_BUILD_DIR)/final.def: $(TOP_FINAL_DEF)
+	mkdir -p $(B0_TOP_BUILD_DIR)
+	cp $< $@
+
 b0-top-gds: b0-gds b0-abstract
 	$(MAKE) --no-print-directory BLOCK=pea_top build/pea_top/final.odb
-	$(MAKE) --no-print-directory $(B0_TOP_BUILD_DIR)/final.gds
+	$(MAKE) --no-print-directory $(B0_TOP_BUILD_DIR)/final.gds $(B0_TOP_BUILD_DIR)/final.def
 
 # Each added flop on an A0 clock leaf that drove flops, and in one scan
 # chain whose other elements keep A0's order
