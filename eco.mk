@@ -66,8 +66,7 @@ $(B0_TOP_BUILD_DIR)/final.gds: $(TOP_FINAL_DEF) $(B0_BUILD_DIR)/final.gds $(B0_B
 	  MERGE_BLOCK_GDS=$(B0_BUILD_DIR)/final.gds klayout -zz -r $(FLOW_DIR)/pea_top/merge_gds.py 2>&1 \
 	  | tee $(B0_TOP_BUILD_DIR)/logs/gds.log | grep -E 'merge_gds: (ERROR|wrote|pea_cluster)'
 
-# B0's top database is A0's, copied, so that sign-off's frozen check can
-# compare it with A0's (a layout that is its own start is refused)
+# B0's top layout is A0's, copied beside B0's top GDS
 $(B0_TOP_BUILD_DIR)/final.def: $(TOP_FINAL_DEF)
 	mkdir -p $(B0_TOP_BUILD_DIR)
 	cp $< $@
