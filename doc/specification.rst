@@ -923,10 +923,23 @@ SRAM estimates of 2.4 mW per 256x64, 1.8 mW per 128x64 and 1.2 mW per
      - 1.0
      - 0.475
      - 0.923
-   * - Top, at the bumps (built)
+   * - Top, at the bumps (first full pass)
      - 2.0
      - 1.684
      - 1.889
+   * - Cluster at 93.582 x 100.44 um, tree net round a memory (clean run at 0e7233d)
+     - 1.0
+     - 1.129
+     - 0.756
+   * - Cluster at 93.582 x 100.44 um, that net fed again (built)
+     - 1.0
+     - 0.75
+     - 0.53
+   * - Top around it, second VSS M6 strap (built)
+     - 2.0
+     - 1.73
+     - 1.84
 
-The built figures are those of the signed-off runs of both levels, and
-their sum is at most 2.813% on either rail.
+The built figures are those of the clean run at 3f98ad3 (run record
+"Whole sign-off from a clean clone"), and their sum is 2.48% on VDD and
+2.37% on VSS.
