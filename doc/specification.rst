@@ -831,7 +831,7 @@ the macros. The target is 53% in the routed cluster, within 3 points, and
 the outline is sized for it with the growth from placement to the routed
 block that a routed run measured (1.15). The routed cluster at 93.582 by
 100.44 um measured 52.7% (floorplan check on the final DEF, run record
-``runs/cluster_outline_53.rst``), and 52.9% once its detoured clock net
+"Cluster outline at 53%"), and 52.9% once its detoured clock net
 was fed again (clean run at 3f98ad3). The sign-off command's
 ``utilisation_pct`` counts the macros too and reads about 22 points higher
 on the same layout.
