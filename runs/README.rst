@@ -586,3 +586,12 @@ estimate.
      - 0
      -
      - spread 45.2 ps; electrical passes; link net named as its buffer broke netlist reading
+   * - `make signoff from a clean clone, commit 3f98ad3 <make_signoff.rst>`_
+     - sign-off, all four levels
+     - cluster +64.9; top +87.6
+     - 0
+     - cluster +14.5; top +10.1; flat +9.8
+     -
+     - clusters pass; top 16 markers (M4.S.2)
+     - 2,644.4 (cluster)
+     - clusters PASS, also with --release; A0 top FAIL (drc); flat skew 65.4 ps; IR sum 2.592%

@@ -175,3 +175,26 @@ no routed A0 top was at hand. The top's B0 configuration was only run
 early, on the top's synthesized netlist with the B0 cluster's timing
 views, where its constraint checks pass (``constrained``, ``exceptions``
 and ``sdc``, 43 items).
+
+On the cluster of the clean run at 3f98ad3
+------------------------------------------
+
+The sections above describe earlier A0 databases. In the clean
+``make signoff`` run at commit 3f98ad3 the ECO stage ran on the A0
+cluster whose detoured clock net is fed again, and gave::
+
+    eco_b0: PE 0, pe\[0\].u_pe.write_allowed_s2$_DFF_P_ on clknet_leaf_113__0336_, chain 16 after pe\[0\].u_pe.dm_we_s2$_SDFF_PP0_
+    eco_b0: 0 routing violations, 0 wiring faults
+    eco_b0: new paths, worst setup slack 57.85 ps, worst hold slack 11.58 ps
+    eco_b0: 12 cells added, 0 moved, 0 resized, 0 removed, 32 nets rerouted
+
+The B0 cluster's sign-off run passed, its bench with
+``+test=predicate_b0``, its frozen rules and its goals included, and so
+did its ``--release`` run::
+
+    SIGNOFF PASS pea_cluster_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pea_cluster_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The "Not checked" section above is superseded for the bench and the B0
+top; the B0 top's figures are in the run record "Whole sign-off from a
+clean clone", section "Run at 3f98ad3".
