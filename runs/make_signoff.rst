@@ -145,14 +145,15 @@ M6 strap over the cluster pins (run record "VSS drop of the top at the
 cluster pins"). The A0 cluster took 35.9 minutes to lay out on 4 threads,
 the top 9.6 minutes.
 
-The B0 top's first sign-off run ended in an error of its frozen check, which
-refuses a start that is the final layout itself: B0's top is A0's layout
-file. That step was stopped, the frozen table and its two goals were taken
+The B0 top's first sign-off run reported an error in its frozen check,
+which refuses a start that is the final layout itself, and B0's top is
+A0's layout. That run was stopped 28 minutes in, the frozen table and its two goals were taken
 out of the B0 top's configuration (commits b747844 to 83ed54f, which
 change only ``signoff/pea_top_b0.toml`` and the copy of A0's top DEF into
 B0's folder), and the B0 top's run was started again by hand in the same
 clone with ``--record``. Every other step is that of the ``make signoff``
-run.
+run. Both tops' runs read an empty ``signoff/pending``, so their drc
+markers end them in FAIL; the markers were listed there afterwards.
 
 Verdicts::
 
