@@ -132,6 +132,97 @@ proc cap_supply_vias {cut_layer_name length} {
   puts "cap_supply_vias: [$metal getName] capped on $capped $cut_layer_name arrays"
 }
 
+# Supply vias beside a macro's signal pins. A memory's pins end at its edge,
+# and a strap that crosses the memory there lands vias on the supply bars
+# between them: the via's enclosure on the bar's metal then stands closer
+# to the pin than that metal's spacing (M4.S.2, 40 nm on M4). The pins
+# are fixed, so such vias go; the bar keeps its vias on the other straps.
+# Vias within the given spacing (um) of a signal pin on that metal are
+# removed, and their number is printed.
+proc clear_pin_edge_vias {metal_name spacing} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set metal [$tech findLayer $metal_name]
+  set gap [expr {round($spacing * [$tech getDbUnitsPerMicron])}]
+  # Signal pins of the macros on that metal, filed by the 1 um squares
+  # that they touch
+  set bucket [$tech getDbUnitsPerMicron]
+  set pins [dict create]
+  set pin_count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set layers [lsort -unique [concat {*}[lmap mpin [$mterm getMPins] {
+        lmap box [$mpin getGeometry] {[$box getTechLayer] getName}
+      }]]]
+      if {$metal_name ni $layers} {
+        continue
+      }
+      set r [$iterm getBBox]
+      set pin [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
+      incr pin_count
+      for {set bx [expr {[$r xMin] / $bucket}]} {$bx <= [$r xMax] / $bucket} {incr bx} {
+        for {set by [expr {[$r yMin] / $bucket}]} {$by <= [$r yMax] / $bucket} {incr by} {
+          dict lappend pins $bx,$by $pin
+        }
+      }
+    }
+  }
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne $metal} {
+            continue
+          }
+          set x0 [expr {$x + [$box xMin] - $gap}]
+          set y0 [expr {$y + [$box yMin] - $gap}]
+          set x1 [expr {$x + [$box xMax] + $gap}]
+          set y1 [expr {$y + [$box yMax] + $gap}]
+          set near 0
+          for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+            for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+              if {![dict exists $pins $bx,$by]} {
+                continue
+              }
+              foreach pin [dict get $pins $bx,$by] {
+                lassign $pin px0 py0 px1 py1
+                if {$px0 < $x1 && $px1 > $x0 && $py0 < $y1 && $py1 > $y0} {
+                  set near 1
+                }
+              }
+            }
+          }
+          if {$near} {
+            odb::dbSBox_destroy $sbox
+            incr removed
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "clear_pin_edge_vias: removed $removed supply vias within $spacing um of $pin_count $metal_name signal pins"
+}
+
 # Every stage leaves a database for the next and a DEF for the open tools
 proc save_stage {name} {
   write_db $::build_dir/$name.odb

@@ -27,6 +27,10 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
 
+# The PE2 and PE3 context memories are mirrored, so their pin edge falls
+# under an M5 strap, whose vias then land between the pins
+clear_pin_edge_vias M4 $m4_spacing
+
 # The deck counts M2 that ends 5 nm past a V1 as no end cap, and then wants
 # 30 nm between the corners of two V1 cuts (V1.S.3), which the router does
 # not know. A 6 nm cap puts a pin's V1 beside the grid under the 27 nm rule.

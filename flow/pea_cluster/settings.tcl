@@ -38,6 +38,9 @@ set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m5_strap_offset 1.2
+# M4 spacing of the deck's rule M4.S.2, kept between supply vias and the
+# memories' signal pins
+set m4_spacing 0.040
 
 # Placement. At 0.55 the foot of the centre column overflowed.
 set place_density 0.47
