@@ -881,6 +881,14 @@ whole die. M8 and M9 carry power only.
      - 1.6
      - 5.2
 
+The memories' supply pins are M4 bars, joined to the M5 straps above them
+by M4-M5 vias wherever the two cross. The PE2 and PE3 context memories are
+mirrored, so their pin edge lies under an M5 strap, and a via on a supply
+bar there would stand 35 nm from the signal pin beside it, where M4 needs
+40 nm (M4.S.2). The grid leaves out every supply via within that spacing
+of a memory's signal pin: 50 vias, along those two pin edges; the same
+bars keep their vias on the other straps over each memory.
+
 The cluster's M3 straps stay at 5.4 um. At 2.7 um, with one of each net
 inside every PE bay next to the memory halo, the drop inside the cluster
 fell to 0.73% (VDD) and 0.40% (VSS), but the straps left too few legal

@@ -595,3 +595,21 @@ estimate.
      - clusters pass; top 16 markers (M4.S.2)
      - 2,644.4 (cluster)
      - clusters PASS, also with --release; A0 top FAIL (drc); flat skew 65.4 ps; IR sum 2.592%
+   * - `Cluster drc, three more window draws (seeds 1 to 3) <cluster_pin_edge_vias.rst>`_
+     - sign-off drc alone, cluster of 3f98ad3
+     -
+     -
+     -
+     -
+     - pass, 36 windows each
+     -
+     - the pin-edge vias are not drawn alone at the cluster
+   * - `make signoff from a clean clone, commit 7ee7f95 <make_signoff.rst>`_
+     - sign-off, all four levels
+     - cluster +64.9; top +87.6
+     - 0
+     - cluster +14.5; top +10.1; flat +9.8
+     -
+     - pass at all four levels
+     - 2,644.4 (cluster)
+     - all four SIGNOFF PASS; 32 of 32 steps; 50 supply vias fewer at two memory pin edges, every figure as at 3f98ad3
