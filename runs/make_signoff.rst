@@ -264,6 +264,14 @@ the windows in which the top's run cuts the layout. That was not proven.
 The miss stands in ``signoff/pending`` with a reason that starts with
 ``tool:``, and the cluster's own drc check stands in for the cell.
 
+That reading was wrong. The vias stand along the whole pin edge of the
+PE2 and PE3 context memories in every instance: the top's run draws 230
+of its 1,148 windows, and took that edge in two instances only; the
+cluster's run takes the memories as their LEF pins, and there the via's
+enclosure merges into the memory's supply bar. The run record "Supply
+vias at the memories' pin edge" has the geometry and the change to the
+grid, and the section "Run at 7ee7f95" below the run that followed.
+
 The ``b0_ir-sum`` step failed because the first B0 top run had been
 stopped. Run by hand afterwards with the step's own command line, on the
 second run's report::
@@ -284,3 +292,105 @@ own ``--out``)::
 
 The tops' release runs were not made: each takes about 77 minutes, and
 the tops do not pass.
+
+Run at 7ee7f95
+--------------
+
+A fresh clone of commit 7ee7f95 with an empty ``build/``, on this
+machine's 15 cores. Against 3f98ad3 the commit changes the cluster's grid
+(no supply via within the M4 spacing of a memory signal pin; run record
+"Supply vias at the memories' pin edge") and empties ``signoff/pending``.
+
+``make signoff`` ran twice in that clone:
+
+1. ``make signoff SIGNOFF_ARGS="--record --release"`` built every level of
+   A0 and B0 from the empty ``build/`` (the A0 cluster in 37.6 minutes on
+   4 threads, the A0 top in 7.3, the B0 ECO in 0.9 and B0's top GDS in
+   2.0) and ran the own checks that had started. Its four sign-off steps
+   ended at once in::
+
+       SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+   since the sign-off command takes ``--record`` and ``--release`` only
+   in runs of their own. The run was stopped during its remaining own
+   checks.
+2. ``make signoff SIGNOFF_ARGS=--record`` in the same clone. The target
+   empties its step folder, so every step ran again; each layout step
+   found its stages up to date (0.1 to 0.2 minutes each) and every
+   sign-off run and own check ran in full. Its summary::
+
+       signoff: 32 of 32 steps passed (A0 B0)
+
+The recording runs wrote a ``runs/signoff.csv`` equal to the committed one:
+the layouts are those of 3f98ad3 but for the 50 vias, so every recorded
+figure is the same.
+
+Verdicts::
+
+    SIGNOFF PASS pea_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pea_cluster_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pea_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS pea_top_b0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The tops' drc checks, A0 and B0::
+
+    PASS  drc          3 of 3 items passed, 4762 s
+            note: the deck ran on 230 of the die's 1148 windows; --seed draws others
+            note: 396809 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  drc          3 of 3 items passed, 4754 s
+            note: the deck ran on 230 of the die's 1148 windows; --seed draws others
+            note: 396813 markers lie in 13 rules that stock blocks break too, and are not judged
+
+The figures equal those of the run at 3f98ad3 (summary table above):
+setup +64.9 ps (A0 cluster), +65.3 ps (B0 cluster) and +87.6 ps (both
+tops) at SS; hold +14.5, +13.7 and +10.1 ps at FF; static drop 0.75% VDD
+and 0.53% VSS in the cluster, 1.73% and 1.84% in the top; power 55.64 mW
+per cluster and 466.4 mW for the top (A0). The B0 ECO::
+
+    eco_b0: 0 routing violations, 0 wiring faults
+    eco_b0: new paths, worst setup slack 57.85 ps, worst hold slack 11.58 ps
+    eco_b0: 12 cells added, 0 moved, 0 resized, 0 removed, 32 nets rerouted
+
+The own checks, both revisions (status lines of the second invocation)::
+
+    PASS a0_flat_timing: flat_timing: pass at the fast corner
+    PASS a0_clocks: hold TNS: tns min 0.00
+    PASS a0_scan-shift-pea_cluster: scan shift: all 20 chains pass
+    PASS a0_scan-shift-pea_top: scan shift: all 32 chains pass
+    PASS a0_reset-x-rtl: reset: all 12 control outputs known from cycle 6 to 423
+    PASS a0_reset-x-netlist: reset: all 12 control outputs known from cycle 6 to 423
+    PASS a0_reset-fanout: reset fan-out: pass
+    PASS a0_slvt-share-pea_cluster: pass SLVT share 4.25% (at most 35%)
+    PASS a0_slvt-share-pea_top: pass SLVT share 1.84% (at most 35%)
+    PASS a0_ir-sum: pass every rail, worst figures: 0.751 + 1.841 = 2.592% (at most 3%)
+    PASS a0_floorplan-pea_cluster: check_floorplan: all rules hold
+    PASS a0_chains-pea_cluster: check_chains: all rules hold
+    PASS a0_b0-expectation: pass b0_expectation: predicate_b0 fails as predicted, 228 errors from 'offload word 8 is 800007e0, expected 4008'
+    PASS b0_flat_timing: flat_timing: pass at the fast corner
+    PASS b0_clocks: hold TNS: tns min 0.00
+    PASS b0_scan-shift-pea_top: scan shift: all 32 chains pass
+    PASS b0_scan-shift-pea_cluster_b0: scan shift: all 20 chains pass
+    PASS b0_reset-x-rtl: reset: all 12 control outputs known from cycle 6 to 423
+    PASS b0_reset-x-netlist: reset: all 12 control outputs known from cycle 6 to 423
+    PASS b0_slvt-share-pea_cluster: pass SLVT share 4.24% (at most 35%)
+    PASS b0_ir-sum: pass every rail, worst figures: 0.751 + 1.841 = 2.592% (at most 3%)
+    PASS b0_eco-flops: pass chain: pe\[3\].u_pe.write_allowed_s2$_DFF_P_ in the chain of scan_out[10] after pe\[3\].u_pe.dm_we_s2$_SDFF_PP0_, 133 elements, the others in their start order
+    PASS b0_b0-equivalence: done
+
+Flat timing over both levels (A0; B0 prints the same lines)::
+
+    setup WNS 70.5 ps, TNS 0.0 ps
+    hold WNS 40.8 ps, TNS 0.0 ps
+    cfg_clk offset -0.5 ps on the mean, at most 10.2 ps apart
+    core_clk skew 65.4 ps, limit 100 ps
+    flat_timing: pass at the slow corner
+    setup WNS 293.5 ps, TNS 0.0 ps
+    hold WNS 9.8 ps, TNS 0.0 ps
+    cfg_clk offset -0.1 ps on the mean, at most 6.3 ps apart
+    core_clk skew 52.2 ps, limit 100 ps
+    flat_timing: pass at the fast corner
+
+Release runs
+~~~~~~~~~~~~
+
+RELEASE_PLACEHOLDER
