@@ -603,7 +603,7 @@ estimate.
      -
      - pass, 36 windows each
      -
-     - the pin-edge vias are not drawn alone at the cluster
+     - no marker; at the cluster the pin-edge vias merge into the memories' bars
    * - `make signoff from a clean clone, commit 7ee7f95 <make_signoff.rst>`_
      - sign-off, all four levels
      - cluster +64.9; top +87.6
@@ -612,4 +612,4 @@ estimate.
      -
      - pass at all four levels
      - 2,644.4 (cluster)
-     - all four SIGNOFF PASS; 32 of 32 steps; 50 supply vias fewer at two memory pin edges, every figure as at 3f98ad3
+     - all four SIGNOFF PASS, also with --release; 32 of 32 steps; 50 supply vias fewer at two memory pin edges, every figure as at 3f98ad3; release 1.0

@@ -393,4 +393,24 @@ Flat timing over both levels (A0; B0 prints the same lines)::
 Release runs
 ~~~~~~~~~~~~
 
-RELEASE_PLACEHOLDER
+After the recording runs, in the same clone, the sign-off command ran
+with ``--release`` at each level of both revisions, each with its own
+``--out`` under ``build/signoff/release/``: the clusters with ``-j 2``
+side by side while the tops' recording runs went on, then the two tops
+with ``-j 4`` side by side. A release run holds every figure to the
+record and allows no open item. Its lines::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pea_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 116 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pea_cluster_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 4180 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pea_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  drc          3 of 3 items passed, 4275 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pea_top_b0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These runs make commit 7ee7f95 release 1.0.
