@@ -414,3 +414,10 @@ record and allows no open item. Its lines::
     SIGNOFF PASS pea_top_b0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 These runs make commit 7ee7f95 release 1.0.
+
+``make handoff`` ran in the same clone after the release runs::
+
+    handoff: A0 pea_cluster in build/handoff/A0/pea_cluster
+    handoff: A0 pea_top in build/handoff/A0/pea_top
+    handoff: B0 pea_cluster in build/handoff/B0/pea_cluster
+    handoff: B0 pea_top in build/handoff/B0/pea_top
