@@ -6,15 +6,20 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 BLOCK ?= pea_cluster
+# Speed grade: empty for 900 MHz, or 1ghz. A grade has its own constraints,
+# layout settings, build folders and sign-off configurations, named with
+# the suffix _GRADE (README, "Speed grades").
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 .DEFAULT_GOAL := place
 THREADS ?= 8
-export THREADS BLOCK
+export THREADS BLOCK GRADE
 
 include tools/tools.mk
 
 # Folders
 FLOW_DIR := flow
-BUILD_DIR := build/$(BLOCK)$(if $(NUM_PE),_pe$(NUM_PE))
+BUILD_DIR := build/$(BLOCK)$(GRADE_SUFFIX)$(if $(NUM_PE),_pe$(NUM_PE))
 LOG_DIR := $(BUILD_DIR)/logs
 REPORT_DIR := $(BUILD_DIR)/reports
 export FLOW_DIR BUILD_DIR REPORT_DIR
@@ -62,10 +67,11 @@ RTL_MODULES_pea_cluster := pea_cluster pea_pe pea_switch pea_slot_memory \
   pea_context_memory pea_data_memory pea_clock_gate
 RTL_FILES := $(if $(RTL_MODULES_$(BLOCK)),$(sort $(foreach module,$(RTL_MODULES_$(BLOCK)),rtl/$(module).v)),$(sort $(wildcard rtl/*.v rtl/*.sv)))
 
-# Constraints by mode
-SDC_FUNC := constraints/$(BLOCK).func.sdc
-SDC_SHIFT := constraints/$(BLOCK).shift.sdc
-SDC_FILES := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/$(BLOCK).*.sdc))
+# Constraints by mode. A grade's files set its period and source the
+# level's own, so both count.
+SDC_FUNC := constraints/$(BLOCK)$(GRADE_SUFFIX).func.sdc
+SDC_SHIFT := constraints/$(BLOCK)$(GRADE_SUFFIX).shift.sdc
+SDC_FILES := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard constraints/$(BLOCK).*.sdc constraints/$(BLOCK)$(GRADE_SUFFIX).*.sdc))
 SDC_HELPER_DIR ?= /opt/signoff
 export SDC_FUNC SDC_SHIFT SDC_HELPER_DIR
 
@@ -110,7 +116,8 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp | $(LOG_DIR)
 synth: $(BUILD_DIR)/synth.v
 
 # Layout stages: each saves NAME.odb and NAME.def
-COMMON_FILES := $(FLOW_DIR)/common/setup.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/settings.tcl)
+COMMON_FILES := $(FLOW_DIR)/common/setup.tcl $(wildcard $(FLOW_DIR)/$(BLOCK)/settings.tcl) \
+  $(if $(GRADE),$(FLOW_DIR)/$(BLOCK)/settings_$(GRADE).tcl)
 LAYOUT_SETTINGS := VT="$(VT)" DONT_USE="$(DONT_USE)" CORNERS="$(CORNERS)"
 stage_script = $(firstword $(wildcard $(FLOW_DIR)/$(BLOCK)/$(1).tcl) $(FLOW_DIR)/common/$(1).tcl)
 
@@ -161,7 +168,7 @@ gds: $(BUILD_DIR)/final.gds
 # ABSTRACT_SOURCE names.
 ABSTRACT_SOURCE ?= final
 VIEW_CORNERS := slow typical fast
-export SDC_VIEW := constraints/$(BLOCK).view.sdc
+export SDC_VIEW := constraints/$(BLOCK)$(GRADE_SUFFIX).view.sdc
 ABSTRACT_FILES := $(BUILD_DIR)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(BLOCK)_$(corner).lib)
 
 $(BUILD_DIR)/abstract.stamp: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb FORCE

@@ -1,7 +1,7 @@
 # The project's own checks, for what the sign-off command does not judge.
 # They read the build folders and write only to build/checks.
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks$(GRADE_SUFFIX)
 CHECK_LEVELS := pea_cluster pea_top
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 SIM_MACROS := $(sort $(wildcard sim/macros/*.v))
@@ -17,10 +17,10 @@ SCAN_STAGE ?= final
 SCAN_CLOCKS_pea_cluster := core_clk
 SCAN_CLOCKS_pea_top := core_clk cfg_clk
 SCAN_BLOCK_pea_top := pea_cluster
-SCAN_NETLIST_pea_cluster ?= build/pea_cluster/$(SCAN_STAGE).v
-SCAN_NETLIST_pea_top ?= build/pea_top/$(SCAN_STAGE).v
-SCAN_CHAINS_pea_cluster ?= build/pea_cluster/scan_chains.txt
-SCAN_CHAINS_pea_top ?= build/pea_top/scan_chains.txt
+SCAN_NETLIST_pea_cluster ?= build/pea_cluster$(GRADE_SUFFIX)/$(SCAN_STAGE).v
+SCAN_NETLIST_pea_top ?= build/pea_top$(GRADE_SUFFIX)/$(SCAN_STAGE).v
+SCAN_CHAINS_pea_cluster ?= build/pea_cluster$(GRADE_SUFFIX)/scan_chains.txt
+SCAN_CHAINS_pea_top ?= build/pea_top$(GRADE_SUFFIX)/scan_chains.txt
 
 scan_block_options = $(if $(SCAN_BLOCK_$(1)),--block $(SCAN_BLOCK_$(1)) \
   --block-netlist $(SCAN_NETLIST_$(SCAN_BLOCK_$(1))) --block-chains $(SCAN_CHAINS_$(SCAN_BLOCK_$(1))))
@@ -38,8 +38,8 @@ $(addprefix scan-shift-,$(CHECK_LEVELS)): scan-shift-%:
 # Control outputs of the top known after reset, from an unknown start: on
 # the RTL and on the synthesized netlists
 RESET_RTL_FILES ?= $(sort $(wildcard rtl/*.v))
-RESET_TOP_NETLIST ?= build/pea_top/synth.v
-RESET_BLOCK_NETLIST ?= build/pea_cluster/synth.v
+RESET_TOP_NETLIST ?= build/pea_top$(GRADE_SUFFIX)/synth.v
+RESET_BLOCK_NETLIST ?= build/pea_cluster$(GRADE_SUFFIX)/synth.v
 
 reset_x_run = $(call CHECK_SIM,$(1)/files.f,reset_x_tb) > $(1)/sim.log 2>&1; \
   status=$$?; grep -E '^(pass|FAIL|FATAL|reset)' $(1)/sim.log; grep -q '^reset: all' $(1)/sim.log && exit $$status
@@ -64,14 +64,14 @@ reset-x-netlist:
 
 # SLVT share of each level's layout. The share of the whole array lies
 # between those of the two levels, so it is within the limit when both are.
-SLVT_LAYOUT_pea_cluster ?= build/pea_cluster/final.def
-SLVT_LAYOUT_pea_top ?= build/pea_top/final.def
+SLVT_LAYOUT_pea_cluster ?= build/pea_cluster$(GRADE_SUFFIX)/final.def
+SLVT_LAYOUT_pea_top ?= build/pea_top$(GRADE_SUFFIX)/final.def
 
 $(addprefix slvt-share-,$(CHECK_LEVELS)): slvt-share-%:
 	python3 checks/slvt_share.py --max-pct $(SLVT_MAX_PCT) $(SLVT_LAYOUT_$*)
 
 # Static IR drop of the cluster and the top added up, from the sign-off reports
-IR_REPORT_DIR ?= build/signoff
+IR_REPORT_DIR ?= build/signoff$(GRADE_SUFFIX)
 
 ir-sum:
 	python3 checks/ir_sum.py --folder $(IR_REPORT_DIR) --max-pct $(IR_SUM_MAX_PCT) $(CHECK_LEVELS)
@@ -82,14 +82,14 @@ ir-sum:
 # line, because the level that calls exports its own.
 floorplan-pea_cluster: floorplan-%:
 	mkdir -p $(CHECKS_DIR)/logs/floorplan_$*
-	$(MAKE) --no-print-directory check BLOCK=$* CHECK_DEF=build/$*/place.def \
-	  LOG_DIR=$(CHECKS_DIR)/logs/floorplan_$* -o build/$*/place.odb \
+	$(MAKE) --no-print-directory check BLOCK=$* CHECK_DEF=build/$*$(GRADE_SUFFIX)/place.def \
+	  LOG_DIR=$(CHECKS_DIR)/logs/floorplan_$* -o build/$*$(GRADE_SUFFIX)/place.odb \
 	  || { grep -m1 -E '^(\[ERROR|Error)' $(CHECKS_DIR)/logs/floorplan_$*/check.log; exit 1; }
 
 chains-pea_cluster: chains-%:
 	mkdir -p $(CHECKS_DIR)/logs/chains_$*
-	$(MAKE) --no-print-directory check-chains BLOCK=$* CHAINS_STAGE=$(SCAN_STAGE) CHAINS_DEF=build/$*/$(SCAN_STAGE).def \
-	  LOG_DIR=$(CHECKS_DIR)/logs/chains_$* -o build/$*/$(SCAN_STAGE).odb \
+	$(MAKE) --no-print-directory check-chains BLOCK=$* CHAINS_STAGE=$(SCAN_STAGE) CHAINS_DEF=build/$*$(GRADE_SUFFIX)/$(SCAN_STAGE).def \
+	  LOG_DIR=$(CHECKS_DIR)/logs/chains_$* -o build/$*$(GRADE_SUFFIX)/$(SCAN_STAGE).odb \
 	  || { grep -m1 -E '^(\[ERROR|Error)' $(CHECKS_DIR)/logs/chains_$*/check_chains.log; exit 1; }
 
 # Synchronizer outputs reach only handshake ports and plain delay stages

@@ -1,8 +1,8 @@
 # B0 stepping: the ECO on the routed A0 cluster, its proofs, views and GDS
 
-A0_BUILD_DIR := build/pea_cluster
-B0_BUILD_DIR := build/pea_cluster_b0
-B0_TOP_BUILD_DIR := build/pea_top_b0
+A0_BUILD_DIR := build/pea_cluster$(GRADE_SUFFIX)
+B0_BUILD_DIR := build/pea_cluster$(GRADE_SUFFIX)_b0
+B0_TOP_BUILD_DIR := build/pea_top$(GRADE_SUFFIX)_b0
 B0_SOURCE_DIR := build/b0
 B0_RTL_DIR := $(B0_SOURCE_DIR)/rtl
 B0_RTL_FILES := $(sort $(foreach module,$(RTL_MODULES_pea_cluster),$(B0_RTL_DIR)/$(module).v))
@@ -58,7 +58,7 @@ b0-equivalence: b0-eco b0-synth
 
 # The top's layout is A0's. Its B0 GDS takes the B0 cluster as the child
 # of every cluster instance, by the top's own merge script.
-TOP_FINAL_DEF := build/pea_top/final.def
+TOP_FINAL_DEF := build/pea_top$(GRADE_SUFFIX)/final.def
 
 $(B0_TOP_BUILD_DIR)/final.gds: $(TOP_FINAL_DEF) $(B0_BUILD_DIR)/final.gds $(B0_BUILD_DIR)/pea_cluster.lef $(FLOW_DIR)/pea_top/merge_gds.py
 	mkdir -p $(B0_TOP_BUILD_DIR)/logs
@@ -72,7 +72,7 @@ $(B0_TOP_BUILD_DIR)/final.def: $(TOP_FINAL_DEF)
 	cp $< $@
 
 b0-top-gds: b0-gds b0-abstract
-	$(MAKE) --no-print-directory BLOCK=pea_top build/pea_top/final.odb
+	$(MAKE) --no-print-directory BLOCK=pea_top build/pea_top$(GRADE_SUFFIX)/final.odb
 	$(MAKE) --no-print-directory $(B0_TOP_BUILD_DIR)/final.gds $(B0_TOP_BUILD_DIR)/final.def
 
 # Each added flop on an A0 clock leaf that drove flops, and in one scan

@@ -1,6 +1,6 @@
 # Hand-off views of each revision and level, in build/handoff/REVISION/LEVEL
 
-HANDOFF_ROOT := build/handoff
+HANDOFF_ROOT := build/handoff$(GRADE_SUFFIX)
 HANDOFF_LEVELS := pea_cluster pea_top
 HANDOFF_THREADS ?= 4
 HANDOFF_MODES := func shift
@@ -8,10 +8,10 @@ HANDOFF_MODES := func shift
 # Where each revision's levels are built. The B0 cluster comes from the
 # ECO and is taken as it is (make -o), so that no layout stage is redone.
 # B0 keeps A0's top layout, with the B0 cluster's GDS in its own GDS.
-HANDOFF_SETTINGS_A0_pea_cluster := BUILD_DIR=build/pea_cluster
-HANDOFF_SETTINGS_A0_pea_top := BUILD_DIR=build/pea_top
+HANDOFF_SETTINGS_A0_pea_cluster := BUILD_DIR=build/pea_cluster$(GRADE_SUFFIX)
+HANDOFF_SETTINGS_A0_pea_top := BUILD_DIR=build/pea_top$(GRADE_SUFFIX)
 HANDOFF_SETTINGS_B0_pea_cluster = BUILD_DIR=$(B0_CLUSTER_BUILD) -o $(B0_CLUSTER_BUILD)/final.odb
-HANDOFF_SETTINGS_B0_pea_top = BUILD_DIR=build/pea_top HANDOFF_GDS=$(B0_TOP_BUILD)/final.gds
+HANDOFF_SETTINGS_B0_pea_top = BUILD_DIR=build/pea_top$(GRADE_SUFFIX) HANDOFF_GDS=$(B0_TOP_BUILD)/final.gds
 
 # The ECO's own targets bring B0 up to date first
 HANDOFF_PREPARE_B0 = $(B0_CLUSTER_TARGETS) $(B0_TOP_TARGETS)

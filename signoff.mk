@@ -1,7 +1,7 @@
 # Whole sign-off of every revision: layouts, sign-off runs and own checks
 
 REVISIONS ?= A0 B0
-SIGNOFF_DIR := build/signoff
+SIGNOFF_DIR := build/signoff$(GRADE_SUFFIX)
 STEP_DIR := $(SIGNOFF_DIR)/steps
 SIGNOFF_STEP = python3 $(FLOW_DIR)/signoff_step.py --folder $(STEP_DIR)
 STEP_MAKE = $(MAKE) --no-print-directory -j1
@@ -9,10 +9,10 @@ STEP_MAKE = $(MAKE) --no-print-directory -j1
 # A run after a change that moves the main figures gives SIGNOFF_ARGS=--record
 SIGNOFF_ARGS ?=
 
-SIGNOFF_CONFIG_pea_cluster ?= signoff/pea_cluster.toml
-SIGNOFF_CONFIG_pea_top ?= signoff/pea_top.toml
-SIGNOFF_CONFIG_pea_cluster_b0 ?= signoff/pea_cluster_b0.toml
-SIGNOFF_CONFIG_pea_top_b0 ?= signoff/pea_top_b0.toml
+SIGNOFF_CONFIG_pea_cluster ?= signoff/pea_cluster$(GRADE_SUFFIX).toml
+SIGNOFF_CONFIG_pea_top ?= signoff/pea_top$(GRADE_SUFFIX).toml
+SIGNOFF_CONFIG_pea_cluster_b0 ?= signoff/pea_cluster$(GRADE_SUFFIX)_b0.toml
+SIGNOFF_CONFIG_pea_top_b0 ?= signoff/pea_top$(GRADE_SUFFIX)_b0.toml
 
 # Cores: 15 in all. The A0 cluster is laid out first, since every other
 # level starts from it. Then four lanes run side by side, each one step at
@@ -37,10 +37,10 @@ B0_SOURCE_TARGETS ?= b0-sources
 B0_CLUSTER_TARGETS ?= b0-synth b0-gds b0-abstract
 B0_TOP_TARGETS ?= b0-top-gds
 B0_RTL_DIR ?= build/b0/rtl
-B0_CLUSTER_BUILD ?= build/pea_cluster_b0
-B0_TOP_BUILD ?= build/pea_top_b0
+B0_CLUSTER_BUILD ?= build/pea_cluster$(GRADE_SUFFIX)_b0
+B0_TOP_BUILD ?= build/pea_top$(GRADE_SUFFIX)_b0
 B0_TOP_SETTINGS = CLUSTER_BUILD=$(B0_CLUSTER_BUILD) REPORT_DIR=$(B0_TOP_BUILD)/reports LOG_DIR=$(B0_TOP_BUILD)/logs \
-  -o build/pea_top/final.odb
+  -o build/pea_top$(GRADE_SUFFIX)/final.odb
 
 # Own checks of each revision. The floorplan and chain rules run on A0
 # alone, because the ECO fills the B0 rooms that the floorplan rules look
@@ -51,7 +51,7 @@ B0_ONLY_CHECKS := eco-flops scan-shift-pea_cluster_b0
 A0_CHECKS := $(filter-out $(B0_ONLY_CHECKS),$(CHECKS))
 B0_CHECKS ?= $(if $(filter scan-shift-pea_cluster_b0,$(CHECKS)),,scan-shift-pea_cluster) scan-shift-pea_top \
   reset-x-rtl reset-x-netlist slvt-share-pea_cluster ir-sum $(filter $(B0_ONLY_CHECKS),$(CHECKS)) b0-equivalence
-B0_CHECK_SETTINGS = CHECKS_DIR=build/checks_b0 IR_REPORT_DIR=$(SIGNOFF_DIR)/b0 \
+B0_CHECK_SETTINGS = CHECKS_DIR=build/checks$(GRADE_SUFFIX)_b0 IR_REPORT_DIR=$(SIGNOFF_DIR)/b0 \
   RESET_RTL_FILES='$(B0_RTL_DIR)/*.v' RESET_BLOCK_NETLIST=$(B0_CLUSTER_BUILD)/synth.v \
   SCAN_NETLIST_pea_cluster=$(B0_CLUSTER_BUILD)/final.v SCAN_CHAINS_pea_cluster=$(B0_CLUSTER_BUILD)/scan_chains.txt \
   SLVT_LAYOUT_pea_cluster=$(B0_CLUSTER_BUILD)/final.def

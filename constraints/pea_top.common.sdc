@@ -49,7 +49,14 @@ set_output_delay {*}$cfg -min 0 $register_outputs
 set_output_delay {*}$cfg -max 1100 [get_ports cfg_irq]
 set_output_delay {*}$cfg -min 0 [get_ports cfg_irq]
 
-# Resets
+# Resets. The bounds below count in functional core_clk periods in both
+# modes: 1111 ps at 900 MHz, unless a speed grade's file sets its own.
+if {![info exists ::grade_period]} {
+    set ::grade_period 1111
+}
+set core_period $::grade_period
+set cfg_period [expr {2 * $::grade_period}]
+
 # The timer follows an assertion through the synchronizer's asynchronous clear
 # only when these arcs are on, and the ready and valid gating below needs it.
 set sta_preset_clear_arcs_enabled 1
@@ -58,21 +65,21 @@ set sta_preset_clear_arcs_enabled 1
 # so it has no input delay. Every path from the pin is bounded to one core_clk
 # period instead, and its hold (removal) check is dropped, since the second
 # synchronizer stage takes the release.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # The synchronizers' outputs gate s_axis_tready and m_axis_tvalid, so both fall
 # as soon as core_rst_n is asserted, with no clock. That path is bounded to
 # one core_clk period from pin to pin. m_axis_tvalid's synchronizer sits at
 # the east end, a spine's length from the reset pin. The 500 ps output budget
-# counts inside the bound, which is therefore 1611 ps.
-set_max_delay 1611 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {s_axis_tready m_axis_tvalid}]
+# counts inside the bound, which is therefore one period and 500 ps.
+set_max_delay [expr {$core_period + 500}] -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {s_axis_tready m_axis_tvalid}]
 
 # cfg_rst_n likewise, to one cfg_clk period.
-set_max_delay 2222 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # The cfg_rst_n synchronizer gates awready, wready and arready in the same
 # way, within one cfg_clk period from pin to pin, so with the 1100 ps output
-# budget inside it the bound is 3322 ps.
-set_max_delay 3322 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready}]
+# budget inside it the bound is one cfg_clk period and 1100 ps.
+set_max_delay [expr {$cfg_period + 1100}] -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready}]

@@ -1,12 +1,16 @@
 # pea_top, functional mode
 
-# Clocks
-create_clock -name core_clk -period 1111 -waveform {0 555.5} [get_ports core_clk]
+# Clocks. A speed grade's own file sets grade_period (ps) before it sources
+# this one; without it the period is that of 900 MHz.
+if {![info exists ::grade_period]} {
+    set ::grade_period 1111
+}
+create_clock -name core_clk -period $::grade_period -waveform [list 0 [expr {$::grade_period / 2.0}]] [get_ports core_clk]
 
 # cfg_clk is core_clk divided by two in the chip's clock controller, with its
 # rising edges aligned to core_clk's at the pins, so both clocks are timed as
 # one domain and every path between them gets one core_clk period.
-create_clock -name cfg_clk -period 2222 -waveform {0 1111} [get_ports cfg_clk]
+create_clock -name cfg_clk -period [expr {2 * $::grade_period}] -waveform [list 0 $::grade_period] [get_ports cfg_clk]
 
 # Functional operation keeps scan shift and test mode off, so the clock gates
 # follow their enables and every scan flop takes its functional input.

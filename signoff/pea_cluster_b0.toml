@@ -1,4 +1,4 @@
-include = "signoff/pea_cluster.limits.toml"
+include = ["signoff/pea_cluster.limits.toml", "signoff/pea_cluster.common.toml"]
 design = "designs/pea_cluster_b0.json"
 
 # Modes, timing and logic
@@ -37,12 +37,8 @@ figure = "cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 150
 
-# Port budgets of the cluster (constraints document, "Cluster port budgets")
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
+# Functional port budgets of the cluster at 900 MHz (constraints document,
+# "Cluster port budgets")
 [[timing.port]]
 name = ["rst_n", "sl_*", "ld_*", "ig_*"]
 input_ns = [0.0, 0.55]
@@ -64,44 +60,3 @@ input_ns = [-0.05, 0.55]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.55]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [-0.05, 5.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 5.0]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps every flop for its scan twin and stitches the chains by location, so the synthesized netlist has neither"
-
-# Memory models for the testbench
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/macros/fakeram7_256x32.v"]
-
-# Scan lockup latches
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where chain 2 enters and leaves the free-running flops, whose clock arrives apart from the gated branch's"
-
-# SRAM power for the static drop, as the specification estimates it
-[power]
-macro_mw.fakeram_256x64 = 2.4
-macro_mw.fakeregfile_128x64 = 1.8
-macro_mw.fakeram7_256x32 = 1.2

@@ -9,6 +9,10 @@ file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
 source $::env(FLOW_DIR)/$block/settings.tcl
+# A speed grade changes some of the level's settings in a file of its own
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source $::env(FLOW_DIR)/$block/settings_$::env(GRADE).tcl
+}
 
 # Physical views
 read_lef $::env(TECH_LEF)

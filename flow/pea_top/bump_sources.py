@@ -70,10 +70,10 @@ def main():
         lines.append(f"sources.{net} = [")
         lines += [f'  ["M9", {x:.3f}, {y:.3f}],' for x, y in points[net]]
         lines.append("]")
-    # Both revisions' top configurations share the top's layout
-    for toml in (root / "signoff/pea_top.toml", root / "signoff/pea_top_b0.toml"):
-        text = re.sub(r"\n\[power\]\n.*?(?=\n\[|\Z)", "", toml.read_text(), flags=re.S).rstrip("\n")
-        toml.write_text(text + "\n\n" + "\n".join(lines) + "\n")
+    # Every grade's and revision's top configuration includes this part
+    toml = root / "signoff/pea_top.common.toml"
+    text = re.sub(r"\n\[power\]\n.*?(?=\n\[|\Z)", "", toml.read_text(), flags=re.S).rstrip("\n")
+    toml.write_text(text + "\n\n" + "\n".join(lines) + "\n")
     print(f"bump_sources: {len(points['VDD'])} VDD and {len(points['VSS'])} VSS points from {layout}")
 
 

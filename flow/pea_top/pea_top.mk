@@ -1,7 +1,7 @@
 # Top level: the clusters are hard macros, read from the cluster's own build.
 # Until the cluster has written its views, the top is synthesized with the
 # cluster as a black box, and its layout stages stop at the missing LEF.
-CLUSTER_BUILD ?= build/pea_cluster
+CLUSTER_BUILD ?= build/pea_cluster$(GRADE_SUFFIX)
 CLUSTER_LEF ?= $(CLUSTER_BUILD)/pea_cluster.lef
 CLUSTER_SLOW_LIB ?= $(CLUSTER_BUILD)/pea_cluster_slow.lib
 CLUSTER_FAST_LIB ?= $(CLUSTER_BUILD)/pea_cluster_fast.lib

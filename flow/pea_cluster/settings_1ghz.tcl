@@ -1,0 +1,10 @@
+# Cluster layout settings of the 1 GHz grade, over those of settings.tcl
+
+# Power grid. The M5 strap pairs move 0.288 um (six M5 tracks) west, so
+# that the pair that stood 0.11 um inside the pin edge of the mirrored
+# context memories (x = 71.511 um) stands 0.15 um further in, and the
+# supply vias that it lands on the memories' M4 bars keep the M4 spacing
+# from the signal pins. No memory pin edge comes within 0.3 um of a strap
+# (runs/grade_1ghz_grid.rst), so the keep-out of the vias at the pin edge
+# removes none.
+set m5_strap_offset 0.912

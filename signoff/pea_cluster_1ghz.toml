@@ -1,0 +1,41 @@
+include = ["signoff/pea_cluster_1ghz.limits.toml", "signoff/pea_cluster.common.toml"]
+design = "designs/pea_cluster_1ghz.json"
+
+# Modes, timing and logic
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pea_cluster_1ghz.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pea_cluster_1ghz.shift.sdc"]
+
+[files]
+synth = "build/pea_cluster_1ghz/synth.v"
+def = "build/pea_cluster_1ghz/final.def"
+gds = "build/pea_cluster_1ghz/final.gds"
+
+# Functional port budgets of the cluster at 1 GHz (constraints document,
+# "Cluster port budgets")
+[[timing.port]]
+name = ["rst_n", "sl_*", "ld_*", "ig_*"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["lw_in_*", "le_in_*", "ol_in_*"]
+input_ns = [-0.05, 0.5]
+
+[[timing.port]]
+name = ["eg_*", "st_*", "lw_out_*", "le_out_*", "ol_out_*"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.05, 0.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
