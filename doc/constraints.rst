@@ -7,6 +7,14 @@ analysis of each mode stand in its own file, which then sources the level's
 common file with the uncertainty, the derates, the drivers and loads, the
 port budgets and the exceptions.
 
+The 1 GHz speed grade has its own files, ``pea_top_1ghz.*.sdc`` and
+``pea_cluster_1ghz.*.sdc``. Each sets the grade's ``core_clk`` period
+(``grade_period``, 1000 ps) and, in the cluster, its port budget
+(``cluster_port_budget``, 500 ps), then sources the level's own file of the
+same mode. Everything else is the same in both grades, the top's port
+budgets included, which are absolute. The tables below give the 900 MHz
+figures; "The 1 GHz grade" at the end gives the grade's.
+
 .. list-table::
    :header-rows: 1
 
@@ -174,3 +182,29 @@ room for delay cells.
 
 Scan shift. A chain hop between neighbours is a link hop at 10 ns, so each
 side gets half the period and the inputs keep the same 50 ps hold margin.
+
+The 1 GHz grade
+---------------
+
+At 1000 ps the grade keeps the rule of about half the period for the
+outside, so every cluster budget of 550 ps becomes 500 ps, and the
+``func`` scan ports follow the links. The minimum budgets stay as they are,
+and so does ``shift``.
+
+Tap interface. The top still needs about 205 ps of its 500 ps. Inside, the
+same 60 ps of wire, input buffer and setup now come out of 465 ps
+(1000 - 35 - 500).
+
+Links. The hop closes when ``X + Y >= 965 + wire``, and ``500 + 500 =
+1000`` leaves 30 ps over the 5 ps of wire, against 19 ps at 900 MHz. The
+neighbours' mean clock arrivals may then differ by about 65 ps before the
+hop fails, so the top's tree has a little more room here than at 900 MHz.
+
+Hold across the channel. The receiving cluster keeps the 50 ps margin on
+its link inputs, which covers the derate on unshared clock paths of up to
+500 ps at the slow corner, as at 900 MHz.
+
+The top's reset bounds count in the grade's periods: 1000 ps from
+``core_rst_n``, 1500 ps from it to ``s_axis_tready`` and ``m_axis_tvalid``,
+2000 ps from ``cfg_rst_n`` and 3100 ps from it to the AXI4-Lite readies.
+

@@ -33,8 +33,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $memory_clocks] memory clock pins taken off the tree"
 
+# A level's settings may name the cells of the tree; else the tree builder
+# takes its own pick
+set tree_cells [expr {[info exists cts_buffer_list] ? [list -buf_list $cts_buffer_list] : {}}]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -distance_between_buffers $cts_buffer_distance
+  -distance_between_buffers $cts_buffer_distance {*}$tree_cells
 report_cts -out_file $report_dir/cts.txt
 
 # Each memory clock pin gets a buffer of its own beside it, driven from the

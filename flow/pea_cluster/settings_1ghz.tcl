@@ -8,3 +8,13 @@
 # (runs/grade_1ghz_grid.rst), so the keep-out of the vias at the pin edge
 # removes none.
 set m5_strap_offset 0.912
+
+# Clock tree in SLVT. The 900 MHz tree of RVT buffers reaches the registers
+# at about 280 ps at the slow corner; the top balances its own registers to
+# that, and the 5% derate on the unshared part of the whole insertion costs
+# the top's port paths setup and fills them with hold buffers
+# (runs/grade_1ghz_start.rst). The memory and branch buffers follow.
+set cts_buffer_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set cts_branch_buffer BUFx4_ASAP7_75t_SL
+set cts_memory_buffer BUFx6f_ASAP7_75t_SL

@@ -157,8 +157,10 @@ puts "cts: [llength $clock_cells] trunk, stub and delay buffers"
 
 # Trees on the leaf nets alone, so that the trunk stays as built
 set leaf_names [lmap net [dict values $leaf_nets] {$net getName}]
+set tree_cells [expr {[info exists cts_buffer_list] ? [list -buf_list $cts_buffer_list] : {}}]
 clock_tree_synthesis -clk_nets $leaf_names \
-  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -distance_between_buffers $cts_buffer_distance
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -distance_between_buffers $cts_buffer_distance \
+  {*}$tree_cells
 report_cts -out_file $report_dir/cts.txt
 estimate_parasitics -placement
 
