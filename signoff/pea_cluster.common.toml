@@ -42,9 +42,3 @@ model = ["sim/macros/fakeram7_256x32.v"]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where chain 2 enters and leaves the free-running flops, whose clock arrives apart from the gated branch's"
-
-# SRAM power for the static drop, as the specification estimates it
-[power]
-macro_mw.fakeram_256x64 = 2.4
-macro_mw.fakeregfile_128x64 = 1.8
-macro_mw.fakeram7_256x32 = 1.2

@@ -39,3 +39,10 @@ input_ns = [-0.05, 0.5]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.5]
+
+# SRAM power for the static drop: the specification's estimates at 900 MHz,
+# scaled with the clock to 1 GHz
+[power]
+macro_mw.fakeram_256x64 = 2.67
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeram7_256x32 = 1.33

@@ -60,3 +60,9 @@ input_ns = [-0.05, 0.55]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.55]
+
+# SRAM power for the static drop, as the specification estimates it
+[power]
+macro_mw.fakeram_256x64 = 2.4
+macro_mw.fakeregfile_128x64 = 1.8
+macro_mw.fakeram7_256x32 = 1.2
