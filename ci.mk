@@ -6,13 +6,23 @@ SIGNOFF ?= signoff
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LEVELS := pea_cluster pea_top
 
-ci: tools-check ci-bench reset-fanout ci-flow ci-early
+ci: tools-check ci-bench reset-fanout ci-flow ci-early ci-grades
 	@echo "ci: every check passed"
+
+# Each speed grade: its configurations' lock, design and bench checks, and
+# the early sign-off of both levels
+CI_GRADES ?= 1ghz
+CI_GRADE_CHECKS ?= lock,design,bench
+
+ci-grades:
+	for grade in $(CI_GRADES); do \
+	  $(MAKE) --no-print-directory ci-bench ci-early GRADE=$$grade CI_CHECKS=$(CI_GRADE_CHECKS) || exit 1; \
+	done
 
 # Function checks of each level, each into a folder of its own
 ci-bench:
 	for level in $(CI_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) --out build/signoff/$$level.ci || exit 1; \
+	  $(SIGNOFF) run signoff/$${level}$(GRADE_SUFFIX).toml --only $(CI_CHECKS) --out build/signoff/$${level}$(GRADE_SUFFIX).ci || exit 1; \
 	done
 
 # The cluster through placement, held to its constraints, floorplan and RTL
@@ -53,9 +63,12 @@ gate: $(BUILD_DIR)/place.odb $(GATE_FIXED_LIBS) | $(LOG_DIR)
 # A checkout without the cluster's views gets them from the placed cluster,
 # which is enough to judge the top's constraints; routed views are kept.
 ci-early:
-	$(SIGNOFF) run signoff/pea_cluster.toml --early build/pea_cluster/place.def --out build/signoff/pea_cluster.ci.early
-	test -f build/pea_cluster/pea_cluster_typical.lib || $(MAKE) abstract BLOCK=pea_cluster ABSTRACT_SOURCE=place
+	$(MAKE) place BLOCK=pea_cluster
+	$(SIGNOFF) run signoff/pea_cluster$(GRADE_SUFFIX).toml --early build/pea_cluster$(GRADE_SUFFIX)/place.def \
+	  --out build/signoff/pea_cluster$(GRADE_SUFFIX).ci.early
+	test -f build/pea_cluster$(GRADE_SUFFIX)/pea_cluster_typical.lib || $(MAKE) abstract BLOCK=pea_cluster ABSTRACT_SOURCE=place
 	$(MAKE) synth BLOCK=pea_top
-	$(SIGNOFF) run signoff/pea_top.toml --early build/pea_top/synth.v --out build/signoff/pea_top.ci.early
+	$(SIGNOFF) run signoff/pea_top$(GRADE_SUFFIX).toml --early build/pea_top$(GRADE_SUFFIX)/synth.v \
+	  --out build/signoff/pea_top$(GRADE_SUFFIX).ci.early
 
-.PHONY: ci ci-bench ci-flow ci-early gate
+.PHONY: ci ci-grades ci-bench ci-flow ci-early gate
