@@ -33,10 +33,17 @@ block = db.Layout()
 block.read(os.environ["MERGE_BLOCK_GDS"])
 block_top = block.top_cell()
 target = layout.cell(block_top.name)
+# Under the layout viewer's batch mode a message passed to sys.exit leaves
+# with status 0, so each stop prints and exits with 1
+def stop(message):
+    print(f"merge_gds: ERROR {message}", file=sys.stderr)
+    sys.exit(1)
+
+
 if target is None:
-    sys.exit(f"merge_gds: the top places no {block_top.name}")
+    stop(f"the top places no {block_top.name}")
 if abs(block.dbu - layout.dbu) > 1e-12:
-    sys.exit(f"merge_gds: {block_top.name} has a database unit of {block.dbu} um, the top {layout.dbu} um")
+    stop(f"{block_top.name} has a database unit of {block.dbu} um, the top {layout.dbu} um")
 
 layers = db.LayerMapping()
 layers.create_full(layout, block)
