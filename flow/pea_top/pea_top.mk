@@ -92,4 +92,13 @@ array-picture: array-gds
 	PICTURE=runs/pea_top_final.png PICTURE_GDS=$(BUILD_DIR)/final.gds PICTURE_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  PICTURE_WIDTH=1400 PICTURE_HEIGHT=300 klayout -zz -r $(FLOW_DIR)/common/picture_layout.py > $(LOG_DIR)/picture_final.log 2>&1
 
-.PHONY: array-gds array-picture
+# Floorplan picture of the top: die, clusters with the memories of the
+# cluster's DEF, and the spine's cells by unit, without routing
+MEMORY_LEFS := $(foreach macro,$(MACROS_pea_cluster),$(LEF_DIR)/$(macro).lef)
+
+array-floorplan-picture: $(BUILD_DIR)/final.def $(CLUSTER_BUILD)/final.def | $(LOG_DIR)
+	PICTURE=runs/pea_top_floorplan.png PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_CLUSTER_DEF=$(CLUSTER_BUILD)/final.def \
+	  PICTURE_MEMORY_LEFS="$(MEMORY_LEFS)" PICTURE_WIDTH=1400 PICTURE_HEIGHT=300 \
+	  klayout -zz -r $(FLOW_DIR)/pea_top/picture_floorplan.py > $(LOG_DIR)/picture_floorplan.log 2>&1
+
+.PHONY: array-gds array-picture array-floorplan-picture
