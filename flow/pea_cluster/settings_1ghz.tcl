@@ -9,6 +9,13 @@
 # removes none.
 set m5_strap_offset 0.912
 
+# Floorplan. Timed at 1,000 ps, placement leaves more wires crossing the
+# context memory columns than at 900 MHz, and with the 2.16 um gap between
+# stacked memories global routing ended 14 to 16 edges short, at the
+# columns' edges and in the strip below them (runs/grade_1ghz_cluster.rst).
+# A gap of 3.24 um (twelve rows) took the crossing without overflow.
+set stack_gap 3.24
+
 # Clock tree in SLVT. The 900 MHz tree of RVT buffers reaches the registers
 # at about 280 ps at the slow corner; the top balances its own registers to
 # that, and the 5% derate on the unshared part of the whole insertion costs
