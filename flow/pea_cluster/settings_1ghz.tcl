@@ -1,13 +1,14 @@
 # Cluster layout settings of the 1 GHz grade, over those of settings.tcl
 
-# Power grid. The M5 strap pairs move 0.288 um (six M5 tracks) west, so
-# that the pair that stood 0.11 um inside the pin edge of the mirrored
-# context memories (x = 71.511 um) stands 0.15 um further in, and the
-# supply vias that it lands on the memories' M4 bars keep the M4 spacing
-# from the signal pins. No memory pin edge comes within 0.3 um of a strap
-# (runs/grade_1ghz_grid.rst), so the keep-out of the vias at the pin edge
-# removes none.
-set m5_strap_offset 0.912
+# Power grid. The M5 strap pairs move 3.408 um (71 M5 tracks) east of
+# the 900 MHz grid. The pair that stood 0.11 um inside the pin edge of the
+# mirrored context memories (x = 71.511 um) then stands 1.85 um inside it,
+# so its supply vias on the memories' M4 bars keep the M4 spacing from the
+# signal pins, and no pair lies within 0.3 um of any memory's pin edge or
+# across any memory's edge. Each bay beside the context memories gets a
+# pair within 0.6 um of its edges, where the grade's SLVT clock leaves
+# dropped 1.1% with the bays' outer 4.8 um bare (runs/grade_1ghz_grid.rst).
+set m5_strap_offset 4.608
 
 # Floorplan. Timed at 1,000 ps, placement leaves more wires crossing the
 # context memory columns than at 900 MHz, and with the 2.16 um gap between
