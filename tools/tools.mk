@@ -13,8 +13,10 @@ SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
 LAYOUT_RUN = $(LAYPNR) -no_splash -exit
 
 # Settings of the layout tool's own, sourced by flow/common/setup.tcl after the
-# constraints. A level with a file of its own sources the shared one from it.
-LAYOUT_HOOK := $(firstword $(wildcard tools/layout_hook_$(BLOCK).tcl) tools/layout_hook.tcl)
+# constraints. A level with a file of its own sources the shared one from it;
+# a speed grade may have a file of its own for a level.
+LAYOUT_HOOK := $(firstword $(wildcard tools/layout_hook_$(BLOCK)$(GRADE_SUFFIX).tcl tools/layout_hook_$(BLOCK).tcl) \
+  tools/layout_hook.tcl)
 export LAYOUT_HOOK
 
 # Settings of the layout tool's own for writing timing views, sourced by
