@@ -98,6 +98,8 @@ $(eval $(call signoff_step,a0_flat_timing,a0_top_layout,,\
   $(STEP_MAKE) flat-timing BLOCK=pea_top $(CHECK_SETTINGS)))
 $(eval $(call signoff_step,a0_clocks,a0_top_layout,,\
   $(STEP_MAKE) clocks BLOCK=pea_top $(CHECK_SETTINGS)))
+$(eval $(call signoff_step,a0_abstract_against_flat,a0_top_layout,,\
+  $(STEP_MAKE) abstract-against-flat BLOCK=pea_top $(CHECK_SETTINGS)))
 $(foreach check,$(A0_CHECKS),$(eval $(call signoff_step,a0_$(check),\
   $(addprefix a0_,$(CHECK_NEEDS_$(check))),$(addprefix a0_,$(CHECK_AFTER_$(check))),\
   $(STEP_MAKE) $(check) $(CHECK_SETTINGS))))
@@ -119,6 +121,8 @@ $(eval $(call signoff_step,b0_flat_timing,a0_top_layout b0_cluster_layout,,\
   $(STEP_MAKE) flat-timing BLOCK=pea_top $(B0_TOP_SETTINGS) $(CHECK_SETTINGS)))
 $(eval $(call signoff_step,b0_clocks,a0_top_layout b0_cluster_layout,,\
   $(STEP_MAKE) clocks BLOCK=pea_top $(B0_TOP_SETTINGS) $(CHECK_SETTINGS)))
+$(eval $(call signoff_step,b0_abstract_against_flat,a0_top_layout b0_cluster_layout,,\
+  $(STEP_MAKE) abstract-against-flat BLOCK=pea_top $(B0_TOP_SETTINGS) $(CHECK_SETTINGS)))
 $(foreach check,$(B0_CHECKS),$(eval $(call signoff_step,b0_$(check),\
   $(addprefix b0_,$(CHECK_NEEDS_$(check)) $(CHECK_NEEDS_$(check)_b0)) $(if $(filter top_layout,$(CHECK_NEEDS_$(check))),a0_top_layout),\
   $(addprefix b0_,$(CHECK_AFTER_$(check))),\
@@ -141,8 +145,8 @@ LANE_CHECKS := $(addprefix a0_,reset-fanout reset-x-rtl scan-shift-pea_cluster s
     chains-pea_cluster) \
   $(addprefix b0_,reset-x-rtl scan-shift-pea_cluster scan-shift-pea_cluster_b0 slvt-share-pea_cluster eco-flops \
     b0-equivalence) \
-  a0_flat_timing a0_clocks $(addprefix a0_,scan-shift-pea_top reset-x-netlist slvt-share-pea_top) \
-  b0_flat_timing b0_clocks $(addprefix b0_,scan-shift-pea_top reset-x-netlist) \
+  a0_flat_timing a0_clocks a0_abstract_against_flat $(addprefix a0_,scan-shift-pea_top reset-x-netlist slvt-share-pea_top) \
+  b0_flat_timing b0_clocks b0_abstract_against_flat $(addprefix b0_,scan-shift-pea_top reset-x-netlist) \
   a0_ir-sum b0_ir-sum
 
 # Steps that no lane names run last in the checks lane

@@ -174,6 +174,18 @@ foreach pe $pes {
   [$nand findITerm B] connect $flag_inverted
   [$nand findITerm Y] connect $allowed_d
   [$flop findITerm D] connect $allowed_d
+
+  # A level's settings may put a delay buffer ahead of the new flop, where
+  # its clock leaf comes later than the flag's by more than the gate takes
+  set held {}
+  if {[info exists b0_hold_buffer]} {
+    set held [odb::dbInst_create $block [master $b0_hold_buffer] ${prefix}b0_allowed_hold]
+    set allowed_held [odb::dbNet_create $block ${prefix}b0_allowed_held]
+    [$flop findITerm D] disconnect
+    [$held findITerm A] connect $allowed_d
+    [$held findITerm Y] connect $allowed_held
+    [$flop findITerm D] connect $allowed_held
+  }
   [$flop findITerm CLK] connect $clock
   [$flop findITerm SE] connect $enable
   [$flop findITerm QN] connect $allowed_n
@@ -278,7 +290,7 @@ foreach pe $pes {
   lassign [dict get $registers $pe room] x_min y_min x_max y_max
   lassign [centre [$write_enable_s2 getBBox]] register_x register_y
   set step [expr {($x_max - $x_min) / 5}]
-  set order [expr {$register_x < $x_min ? [list $flop $gate $nand] : [list $nand $gate $flop]}]
+  set order [expr {$register_x < $x_min ? [list $flop {*}$held $gate $nand] : [list $nand $gate {*}$held $flop]}]
   set column 1
   foreach inst $order {
     $inst setLocation [expr {$x_min + $column * $step}] [expr {($y_min + $y_max) / 2}]
@@ -288,6 +300,10 @@ foreach pe $pes {
 
   lappend touched $predicate $flag_inverted $clock $enable $scan_net $allowed_d $allowed_n $gated_n
   lappend added $nand $flop $gate
+  if {$held ne ""} {
+    lappend touched $allowed_held
+    lappend added $held
+  }
   lappend new_flops [list $chain $index $flop [lindex $here 4]]
   puts "eco_b0: PE $pe, [$flop getName] on [$clock getName], chain $chain after [$write_enable_s2 getName]"
 }

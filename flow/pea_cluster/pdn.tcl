@@ -16,6 +16,13 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M3 -width $m3_strap_width -pitch $m3_strap_pitch -offset $m3_strap_offset
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset $m5_strap_offset
+
+# A level's settings may add one VDD strap on M5 off the pitch, where the
+# rows beside a memory's pin edge start too far from the nearest pair
+if {[info exists m5_edge_strap_offset]} {
+  add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $die_width \
+    -offset $m5_edge_strap_offset -nets VDD
+}
 add_pdn_connect -grid core -layers {M1 M3}
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M3 M5}
