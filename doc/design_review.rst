@@ -323,3 +323,44 @@ test named below.
        row is gone.
      - Specification, "Cell counts".
      - fixed
+   * - G1
+     - The top's drc is a sample: 230 of 1,148 windows, one draw, on both
+       revisions. The cluster had three more draws; the top had none.
+     - medium
+     - Two more draws of the 1.0 top (seeds 1 and 2), each on its own
+       230 windows. The grade's tops get the same before release 1.1.
+     - runs/pea_top_drc_draws.rst: both draws pass. The grade's draws are
+       not run yet.
+     - open for the grade
+   * - G2
+     - The 50 supply vias left out at the context memories' pin edge are a
+       loss in every instance, and the 1 GHz grade draws more current.
+     - medium
+     - The grade's strap grid stands 3.264 um east of the 900 MHz grid,
+       clear of every memory's pin edge, so the keep-out removes no via,
+       with one more VDD strap at the east bay's pin-facing edge.
+     - runs/grade_1ghz_grid.rst: 0 vias removed; the drop of each grid
+       tried at 1 GHz.
+     - fixed in the grade; see the record for the drop
+   * - G3
+     - The README's picture is the routed top, in which the wires hide
+       the clusters, macros and spine.
+     - low
+     - A floorplan picture without wires, with clusters, memories and the
+       spine's units in their own colours (``make
+       array-floorplan-picture``).
+     - README, runs/pea_top_floorplan.png
+     - fixed
+   * - G4
+     - The top carries about 7,000 hold buffers against about 41,000
+       cells of function, most on input ports and the ``cfg_clk`` and
+       ``core_clk`` crossing.
+     - low
+     - The grade's top has SLVT leaves on the SLVT cluster tree (insertion
+       616 to 521 ps at SS) and its steps time hold as the sign-off
+       command does. The routed 1.0 top holds 5,439 hold buffers, not
+       7,000 (the log's sum counts a repair that was taken back).
+     - runs/grade_1ghz_top.rst, counted by ``flow/hold_buffers.py``:
+       5,439 in the 1.0 top, 1,814 in the grade's top, 274 of them on
+       input ports (1.0: 1,395) and 686 at the crossing (1.0: 805).
+     - fixed in the grade

@@ -613,3 +613,91 @@ estimate.
      - pass at all four levels
      - 2,644.4 (cluster)
      - all four SIGNOFF PASS, also with --release; 32 of 32 steps; 50 supply vias fewer at two memory pin edges, every figure as at 3f98ad3; release 1.0
+
+The 1 GHz grade
+---------------
+
+Runs of the grade (``GRADE=1ghz``). Slacks marked "sign-off" are the
+sign-off command's; the others are the flow's own at its final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - Hold (ps)
+     - Overflow (global route)
+     - Notes
+   * - `1.0 cluster timed at 1,000 ps <grade_1ghz_start.rst>`_
+     - sign-off slack check
+     - -10.8 sign-off (4 ends)
+     - +14.5 sign-off
+     -
+     - PE register file write and accumulate loop
+   * - `1.0 top timed at 1,000 ps <grade_1ghz_start.rst>`_
+     - sign-off slack check
+     - -23.4 sign-off (29 ends)
+     - +10.1 sign-off
+     -
+     - port paths only; min_period of the 900 MHz cluster view
+   * - `Cluster, RVT tree, memory gap 2.16 um <grade_1ghz_cluster.rst>`_
+     - global route
+     - +0.5 (cts)
+     - -71.6 (cts)
+     - 16 edges short
+     - stopped
+   * - `Cluster, SLVT tree, gap 2.16 um, five variants <grade_1ghz_cluster.rst>`_
+     - global route
+     -
+     -
+     - 14 to 56 edges short
+     - grid, timing factors and a 2.70 um gap tried; all stopped
+   * - `Cluster, SLVT tree, gap 3.24 um, grid at 0.912 um <grade_1ghz_cluster.rst>`_
+     - sign-off
+     - +70.9 sign-off
+     - +14.6 sign-off
+     - 0
+     - 27 checks pass; ir fails (VDD 1.106%); 18,651 cells, SLVT 7.32%
+   * - `Same, grid at 4.608 um <grade_1ghz_grid.rst>`_
+     - sign-off
+     - +26.0
+     - +10.4
+     - 0
+     - every check but ir passes; VDD 1.72%
+   * - `Same, grid at 4.464 um <grade_1ghz_grid.rst>`_
+     - sign-off
+     - +29.6
+     - +8.4
+     - 0
+     - every check but ir passes; VDD 1.093%
+   * - `Top on the 0.912 um cluster, timing factors on <grade_1ghz_top.rst>`_
+     - sign-off slack check
+     - -1.9 sign-off (2 ends)
+     -
+     - 0
+     - 6,265 hold buffers
+   * - `Top on the 4.608 um cluster, timing factors on <grade_1ghz_top.rst>`_
+     - sign-off slack check
+     - -50.8 sign-off (12 ends)
+     -
+     - 0
+     - 5,120 hold buffers
+   * - `Top on the 4.608 um cluster, timing factors off <grade_1ghz_top.rst>`_
+     - sign-off slack check
+     - +29.5 sign-off
+     - +10.1 sign-off
+     - 0
+     - 1,814 hold buffers
+   * - `B0 ECO on the 4.464 um cluster <grade_1ghz_b0.rst>`_
+     - eco
+     - +174.4 (new paths)
+     - -0.07, then +10.65 with a delay buffer
+     - 0
+     - 12, then 16 cells added
+   * - `Top drc, two more draws on the 1.0 top <pea_top_drc_draws.rst>`_
+     - sign-off drc alone
+     -
+     -
+     -
+     - seeds 1 and 2 pass, 230 windows each
