@@ -1,8 +1,8 @@
 # Top layout settings of the 1 GHz grade, over those of settings.tcl
 
 # The M7 straps over the clusters' pin pairs follow the cluster's M5 straps,
-# which the grade moves 3.408 um east
-set cluster_m7_strap_offset 4.432
+# which the grade moves 3.264 um east
+set cluster_m7_strap_offset 4.288
 
 # Clock tree. The cluster's tree is SLVT in this grade, so the stubs, the
 # delay lines and the leaf trees of the top's registers are too, and the
