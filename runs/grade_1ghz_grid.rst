@@ -69,11 +69,43 @@ placement changed, and the six memory clock buffers of PE0 and PE1
 one level above the leaves, 1.9 um from the nearest ground strap, where
 VDD drops 1.0717%. The flow moves tree and memory clock buffers onto the
 ground straps within half a pitch, but these six were not moved, and
-why has not been found yet. The drop at each grid follows where the
-clock buffers land more than the grid itself, so the next step is to
-hold the memory clock buffers on the straps rather than to move the grid
-again. The grade's cluster is not signed off on the static drop until
-then.
+why has not been found. The drop at each grid followed where the clock
+buffers landed more than the grid itself.
+
+The memory clock buffers stand beside a tree buffer one level above the
+leaves (``memory_clock_levels_up 1``), which at 900 MHz kept the memories'
+clocks with their flops and spared hold buffers at the memory inputs. In
+the grade they go in front of each memory's pin, on the first ground
+strap towards the logic, fed from the nearest leaf's net
+(``memory_clock_levels_up 0``). Laid out so on the same grid (from the
+same synthesized netlist, in a folder of its own), the cluster passed the
+sign-off command's slack, power and static drop checks::
+
+    PASS  slack        36 of 36 items passed, 287 s
+    PASS  power        3 of 3 items passed, 499 s
+    PASS  ir           2 of 2 items passed, 528 s
+
+.. list-table:: Grid at 4.464 um with the VDD strap at 72.624 um
+   :header-rows: 1
+
+   * - Memory clock buffers
+     - Worst drop
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Hold buffers at the tree stage
+   * - beside the tree buffer a level up
+     - 1.0717% (VDD)
+     - sign-off passed
+     - sign-off passed
+     - 2,139
+   * - in front of each memory's pin
+     - 0.316%
+     - +60.6
+     - +14.5
+     - 2,358
+
+The grade's settings take the second. The whole cluster run with it, and
+the top and B0 on it, are still to come.
 
 Vias on the context memories
 ----------------------------

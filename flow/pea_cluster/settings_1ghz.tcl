@@ -39,3 +39,11 @@ set cts_memory_buffer BUFx6f_ASAP7_75t_SL
 # new path missed hold at FF by 0.07 ps, so a delay buffer stands ahead of
 # each new flop (runs/grade_1ghz_b0.rst).
 set b0_hold_buffer BUFx2_ASAP7_75t_R
+
+# Memory clock buffers. Beside the tree buffer one level above the leaves,
+# the six of PE0 and PE1 stood together 1.9 um from the nearest ground
+# strap, and VDD dropped 1.07% there. Each now stands in front of its own
+# memory's pin, on the first ground strap towards the logic, fed from the
+# nearest leaf's net: the worst drop fell to 0.32%, for about 200 more
+# hold buffers (runs/grade_1ghz_grid.rst).
+set memory_clock_levels_up 0
