@@ -361,6 +361,7 @@ test named below.
        command does. The routed 1.0 top holds 5,439 hold buffers, not
        7,000 (the log's sum counts a repair that was taken back).
      - runs/grade_1ghz_top.rst, counted by ``flow/hold_buffers.py``:
-       5,439 in the 1.0 top, 1,814 in the grade's top, 274 of them on
-       input ports (1.0: 1,395) and 686 at the crossing (1.0: 805).
+       5,439 in the 1.0 top, 1,994 in the grade's top of its first make
+       signoff, 262 of them on input ports (1.0: 1,395) and 648 at the
+       crossing (1.0: 805).
      - fixed in the grade

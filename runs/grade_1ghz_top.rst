@@ -70,6 +70,11 @@ and hold at sign-off with less than a third of the hold buffers.
      - +29.5
      - +10.1
      - 1,814
+   * - grade, cluster grid at 4.464 um with the edge strap, factors off
+     - +57.1
+     - pass (the first make signoff)
+     - pass
+     - 1,994
 
 Hold buffers are counted from each top's routed netlist by
 ``flow/hold_buffers.py``, which classes each by the sources and sinks of
@@ -82,38 +87,47 @@ the paths through it:
      - 1.0 top
      - grade, factors on (4.608 um)
      - grade, factors off (4.608 um)
+     - grade, first make signoff
    * - input port to register
      - 1,395
      - 1,303
      - 274
+     - 262
    * - register to output port
      - 284
      - 142
      - 96
+     - 154
    * - ``cfg_clk`` and ``core_clk`` crossing
      - 805
      - 976
      - 686
+     - 648
    * - cluster to tap
      - 68
      - 770
      - 283
+     - 409
    * - tap to neighbouring tap
      - 562
      - 376
      - 63
+     - 127
    * - tap to tap, same stretch
      - 194
      - 37
      - 21
+     - 43
    * - top control
      - 2,131
      - 1,516
      - 391
+     - 351
    * - total
      - 5,439
      - 5,120
      - 1,814
+     - 1,994
 
 The shorter tree alone did not cut the hold buffers: with the factors on,
 the grade's tops had about as many as 1.0, and more from the clusters to
