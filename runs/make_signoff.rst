@@ -421,3 +421,63 @@ These runs make commit 7ee7f95 release 1.0.
     handoff: A0 pea_top in build/handoff/A0/pea_top
     handoff: B0 pea_cluster in build/handoff/B0/pea_cluster
     handoff: B0 pea_top in build/handoff/B0/pea_top
+
+The 1 GHz grade, first run
+--------------------------
+
+``make signoff GRADE=1ghz SIGNOFF_ARGS=--record`` ran in the working
+checkout at commit aff2277, on layouts that had been built from the
+committed flow stage by stage while the grade was closed, so every layout
+step found its stage up to date. It took about 80 minutes, the tops'
+sign-off runs (75 minutes each, most of it drc) setting the pace.
+``runs/signoff.csv`` took the grade's figures from it.
+
+::
+
+    FAIL a0_cluster_signoff: SIGNOFF FAIL pea_cluster_1ghz (not signed off): 27 passed; failed: ir
+    FAIL a0_top_signoff: SIGNOFF FAIL pea_top_1ghz (not signed off): 27 passed; failed: ir, levels
+    PASS a0_flat_timing: flat_timing: pass at the fast corner
+    FAIL a0_abstract_against_flat: make[2]: Target 'abstract-against-flat' not remade because of errors.
+    FAIL a0_ir-sum: FAIL every rail, worst figures: 1.072 + 2.129 = 3.201% (at most 3%)
+    FAIL b0_cluster_signoff: SIGNOFF FAIL pea_cluster_1ghz_b0 (not signed off): 28 passed; failed: ir
+    FAIL b0_top_signoff: SIGNOFF FAIL pea_top_1ghz_b0 (not signed off): 27 passed; failed: ir, levels
+    signoff: 26 of 34 steps passed (A0 B0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cluster (A0, B0)
+     - Top (A0, B0)
+   * - Setup at SS
+     - +67.7 ps, +67.7 ps
+     - +53.6 ps, +53.6 ps
+   * - Hold at FF
+     - +14.8 ps, +14.8 ps
+     - +10.0 ps, +10.0 ps
+   * - Static drop, worst rail
+     - 1.0717% VDD, 1.0719% (limit 1.0%)
+     - 2.1294% VSS, 2.1297% (limit 2.0%)
+   * - Power
+     - 61.7 mW
+     - 517.8 mW
+   * - Placed cells
+     - 18,666, 18,682 (16 added by the ECO, 0 moved)
+     - 61,625
+   * - drc
+     - pass
+     - pass, 230 of 1,148 windows
+
+Flat timing over both levels: +27.9 ps setup at SS, +6.0 ps hold at FF,
+``core_clk`` skew 46.0 ps at SS and 34.9 ps at FF, ``cfg_clk`` offset at
+most 32.4 ps. Every other own check passed: scan shift of all chains, the
+four-state reset checks, reset fan-out, SLVT share (cluster 9.05%, top
+8.17%), the floorplan and chain checks, and B0's checks and proof. The
+tops' levels check fails because the clusters' runs do.
+
+The static drop is the only sign-off check that fails. The cluster's has
+since been cured in a layout of its own (runs/grade_1ghz_grid.rst, 0.316%
+with the memory clock buffers in front of their memories), which would
+bring the drop sum to about 2.45%. The top's needs a stronger grid. The
+comparison of the cluster's view with flat timing fails on cluster 0's
+scan inputs by a constant offset (signoff/pending).
