@@ -695,6 +695,18 @@ sign-off command's; the others are the flow's own at its final stage.
      - -0.07, then +10.65 with a delay buffer
      - 0
      - 12, then 16 cells added
+   * - `Cluster, memory clock buffers in front of their memories <grade_1ghz_grid.rst>`_
+     - sign-off slack, power and ir checks
+     - +60.6 sign-off
+     - +14.5 sign-off
+     - 0
+     - static drop 0.316%, all three pass; 2,358 hold buffers at the tree stage
+   * - `make signoff GRADE=1ghz, working checkout at aff2277 <make_signoff.rst>`_
+     - sign-off, all four levels
+     - cluster +67.7; top +53.6 sign-off; flat +27.9
+     - cluster +14.8; top +10.0; flat +6.0
+     - 0
+     - 26 of 34 steps; clusters fail ir (1.07%), tops ir (2.05%, 2.13%) and levels, ir sum 3.201%, view comparison fails
    * - `Top drc, two more draws on the 1.0 top <pea_top_drc_draws.rst>`_
      - sign-off drc alone
      -
