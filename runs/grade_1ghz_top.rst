@@ -38,8 +38,7 @@ factors the steps read hold at FF worse than the sign-off command does
 (early edges hastened by switching neighbours), so the repair padded
 paths whose clocks part early: input ports, the ``cfg_clk`` crossing and
 cluster to tap. The flow's own final setup slack was also 35 to 60 ps
-worse than sign-off's. Laid out with the factors off (``set_signoff_aim
--plain`` in tools/layout_hook_pea_top_1ghz.tcl), the same top met setup
+worse than sign-off's. Laid out with the factors off (tools/layout_hook_pea_top_1ghz.tcl), the same top met setup
 and hold at sign-off with less than a third of the hold buffers.
 
 .. list-table:: Grade tops, sign-off slack check and hold buffers
