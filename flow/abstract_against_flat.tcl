@@ -94,7 +94,25 @@ if {$view eq "flat"} {
   set_timing_derate -late 1.10 -cell_check $memories
 }
 
-# Worst path through one cluster pin: slack, startpoint, endpoint
+# Worst path through one cluster pin: slack, startpoint, endpoint, and the
+# times at its two ends: the data's arrival at the startpoint and the
+# required time at the endpoint. The ports' budgets count from the mean
+# register arrival of the session, and the abstract session has no cluster
+# register in that mean, so a path from or to a port starts or ends at
+# another time in each session. Its difference is taken between its ends:
+# a moved start counts against the flat slack, a moved end for it.
+proc path_time {path index property} {
+  set points [get_property $path points]
+  if {[llength $points] == 0} {
+    fail "a path to [get_full_name [get_property $path endpoint]] has no points"
+  }
+  set time [get_property [lindex $points $index] $property]
+  if {![string is double -strict $time]} {
+    fail "no $property at a point of a path to [get_full_name [get_property $path endpoint]]"
+  }
+  return $time
+}
+
 proc worst_path {pin direction} {
   if {$::view eq "abstract" && $direction eq "input"} {
     set paths [find_timing_paths -to $pin -path_delay $::kind -group_path_count 1 -endpoint_path_count 1]
@@ -105,7 +123,8 @@ proc worst_path {pin direction} {
   foreach path $paths {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < [lindex $worst 0]} {
-      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+        [path_time $path 0 arrival] [path_time $path end required]]
     }
   }
   return $worst
@@ -151,7 +170,10 @@ set lines {}
 set optimistic {}
 set worst_difference 0.0
 foreach row $picked {
-  lassign [split $row \t] name direction abstract_slack abstract_start abstract_end
+  lassign [split $row \t] name direction abstract_slack abstract_start abstract_end abstract_arrival abstract_required
+  if {![string is double -strict $abstract_arrival] || ![string is double -strict $abstract_required]} {
+    fail "no start arrival or end required time for $name in $list_file"
+  }
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     fail "no pin $name in the flat netlist"
@@ -160,20 +182,39 @@ foreach row $picked {
   if {$worst eq ""} {
     fail "no $check path through $name in the flat netlist"
   }
-  lassign $worst flat_slack flat_start flat_end
-  set difference [expr {$flat_slack - $abstract_slack}]
+  lassign $worst flat_slack flat_start flat_end flat_arrival flat_required
+  # Shift of the path's ends, flat minus abstract, as it counts against slack
+  set shift 0.0
+  if {[get_ports -quiet $flat_start] ne ""} {
+    if {$abstract_start ne $flat_start} {
+      fail "$name: the abstract path starts at $abstract_start and the flat one at $flat_start"
+    }
+    set shift [expr {$shift + $flat_arrival - $abstract_arrival}]
+  }
+  if {[get_ports -quiet $flat_end] ne ""} {
+    if {$abstract_end ne $flat_end} {
+      fail "$name: the abstract path ends at $abstract_end and the flat one at $flat_end"
+    }
+    set shift [expr {$shift - ($flat_required - $abstract_required)}]
+  }
+  if {$kind eq "min"} {
+    set shift [expr {-$shift}]
+  }
+  set difference [expr {$flat_slack - $abstract_slack + $shift}]
   if {abs($difference) > abs($worst_difference)} {
     set worst_difference $difference
   }
   if {$difference < -$tolerance} {
     lappend optimistic $name
   }
-  lappend lines [format "%-30s %-6s %9.1f %9.1f %+8.1f  %s -> %s" $name $direction \
-    $abstract_slack $flat_slack $difference $flat_start $flat_end]
+  lappend lines [format "%-30s %-6s %9.1f %9.1f %+8.1f %+8.1f  %s -> %s" $name $direction \
+    $abstract_slack $flat_slack $shift $difference $flat_start $flat_end]
 }
 
-set text "Abstract against flat, $check at the $corner corner (slack in ps; difference is flat minus abstract)\n\n"
-append text [format "%-30s %-6s %9s %9s %8s  %s\n" pin side abstract flat difference "flat path"]
+set text "Abstract against flat, $check at the $corner corner (slack in ps; ends is the slack that the\n"
+append text "flat session loses at a path's port ends through its own budget reference; difference is\n"
+append text "flat minus abstract slack, plus ends)\n\n"
+append text [format "%-30s %-6s %9s %9s %8s %8s  %s\n" pin side abstract flat ends difference "flat path"]
 append text "[join $lines \n]\n"
 set report $folder/$corner.txt
 set out [open $report w]
