@@ -20,7 +20,7 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
   -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $m6_strap_pitch -offset $m6_strap_offset
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_centre_strap_pitch \
+add_pdn_stripe -grid core -layer M6 -width $m6_centre_strap_width -pitch $m6_centre_strap_pitch \
   -offset $m6_centre_strap_offset -nets VSS
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $m7_strap_pitch -offset $m7_strap_offset

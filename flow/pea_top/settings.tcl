@@ -44,6 +44,7 @@ set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 4.32
 set m6_strap_offset 2.364
+set m6_centre_strap_width 0.288
 set m6_centre_strap_offset 85.3
 set m6_centre_strap_pitch 135.0
 set m7_strap_width 0.544
