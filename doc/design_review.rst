@@ -329,9 +329,9 @@ test named below.
      - medium
      - Two more draws of the 1.0 top (seeds 1 and 2), each on its own
        230 windows. The grade's tops get the same before release 1.1.
-     - runs/pea_top_drc_draws.rst: both draws pass. The grade's draws are
-       not run yet.
-     - open for the grade
+     - runs/pea_top_drc_draws.rst: both draws pass on the 1.0 top and on
+       the grade's A0 top of commit 2527842.
+     - fixed
    * - G2
      - The 50 supply vias left out at the context memories' pin edge are a
        loss in every instance, and the 1 GHz grade draws more current.
