@@ -363,5 +363,6 @@ test named below.
      - runs/grade_1ghz_top.rst, counted by ``flow/hold_buffers.py``:
        5,439 in the 1.0 top, 1,994 in the grade's top of its first make
        signoff, 262 of them on input ports (1.0: 1,395) and 648 at the
-       crossing (1.0: 805).
+       crossing (1.0: 805); 2,741 in the clean run at 80eaeb1, 1,119 of
+       them on input ports and 651 at the crossing.
      - fixed in the grade

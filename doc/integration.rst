@@ -25,7 +25,8 @@ registers they exchange data with.
    * - Item
      - Requirement at the ``pea_top`` pins
    * - ``core_clk`` period
-     - 1.111 ns or longer
+     - 1.111 ns or longer (900 MHz grade), 1.000 ns or longer (1 GHz
+       grade)
    * - ``cfg_clk``
      - ``core_clk`` divided by two, rising edges aligned
    * - Skew between the two pins
@@ -33,6 +34,10 @@ registers they exchange data with.
    * - Scan shift
      - both pins driven by the tester at 10 ns, ``scan_mode`` and
        ``scan_en`` high
+
+The 1 GHz grade is a drop-in for the 900 MHz one: the same outline, pins,
+bumps and power pins, with ``core_clk`` at 1.000 ns and ``cfg_clk`` at
+2.000 ns. The rest of these notes holds for both grades.
 
 Resets
 ------
@@ -105,7 +110,8 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views of each revision (A0 and B0) and level
-in ``build/handoff/<revision>/<level>/``. Views that the flow has already
+in ``build/handoff/<revision>/<level>/``, and ``make handoff GRADE=1ghz``
+those of the 1 GHz grade in ``build/handoff_1ghz/<revision>/<level>/``. Views that the flow has already
 built are copied, and the rest are made from the final database by make
 rules, so the folder always matches one routed database. Each Liberty
 view, and each SPEF of the top, is written in a session that loads its

@@ -952,3 +952,25 @@ SRAM estimates of 2.4 mW per 256x64, 1.8 mW per 128x64 and 1.2 mW per
 The built figures are those of the clean run at 3f98ad3 (run record
 "Whole sign-off from a clean clone"), and their sum is 2.48% on VDD and
 2.37% on VSS.
+
+The 1 GHz grade
+~~~~~~~~~~~~~~~
+
+The grade keeps both outlines, the bumps and the layers of each grid, and
+changes where some straps stand. Its clusters draw 61.7 mW each (55.6 mW at
+900 MHz).
+
+In the cluster the M5 pairs start at 4.464 um, so that no pair crosses a
+memory's pin edge and every supply via of the memories' bars stays, and one
+more VDD strap stands at 72.624 um at the pin edge of the east bay (run
+record "The 1 GHz grade: the cluster's strap grid"). Each memory's clock
+buffer stands in front of its own memory's clock pin.
+
+At the top, the cluster grid's M7 straps over each pin pair stand
+0.072 um apart, so that each M5 pin lies wholly under its own net's strap
+and its current climbs without running along M6. The second VSS strap of
+M6 is 0.544 um wide (at y = 85.428 um), which lengthens the V5 bars from
+the VSS pins, and the M8 pairs move 0.32 um down, so that the gap between
+the VDD and VSS straps of M8 falls between the VDD strap of M6 and that
+second VSS strap (run record "The grade top's static drop at the cluster
+pins").

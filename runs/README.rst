@@ -613,6 +613,15 @@ estimate.
      - pass at all four levels
      - 2,644.4 (cluster)
      - all four SIGNOFF PASS, also with --release; 32 of 32 steps; 50 supply vias fewer at two memory pin edges, every figure as at 3f98ad3; release 1.0
+   * - `make signoff from a clean clone, commit 80eaeb1 <make_signoff.rst>`_
+     - sign-off, all four levels
+     - cluster +64.9; top +87.6
+     - 0
+     - cluster +14.5; top +10.1; flat +9.8
+     -
+     - pass at all four levels
+     - 2,644.4 (cluster)
+     - all four SIGNOFF PASS; 34 of 34 steps; every recorded figure as at 7ee7f95; view check between path ends +1.4 ps
 
 The 1 GHz grade
 ---------------
@@ -713,3 +722,27 @@ sign-off command's; the others are the flow's own at its final stage.
      -
      -
      - seeds 1 and 2 pass, 230 windows each
+   * - `View check compared between a path's ends <grade_1ghz_abstract.rst>`_
+     - ``make abstract-against-flat``
+     -
+     -
+     -
+     - pass, largest difference +0.5 ps at SS and -0.1 ps at FF; a slow view given as the fast one fails
+   * - `Grade top grid over the cluster pins <grade_1ghz_top_ir.rst>`_
+     - power grid stage and solver
+     -
+     -
+     -
+     - 14 grid variants; the built one 1.89% on both rails (was 2.05% and 2.13%)
+   * - `Top drc, two more draws on the grade's top <pea_top_drc_draws.rst>`_
+     - sign-off drc alone
+     -
+     -
+     -
+     - seeds 1 and 2 pass, 230 windows each
+   * - `make signoff GRADE=1ghz from a clean clone, commit 80eaeb1 <make_signoff.rst>`_
+     - sign-off, all four levels
+     - cluster +60.6; top +18.9 sign-off; flat +2.3
+     - cluster +14.5; top +10.2; flat +10.5
+     - 0
+     - all four SIGNOFF PASS; 34 of 34 steps after the A0 top's step, killed for lack of memory, ran again; IR sum 2.209%; skew 38.7 ps

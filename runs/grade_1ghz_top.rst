@@ -87,46 +87,55 @@ the paths through it:
      - grade, factors on (4.608 um)
      - grade, factors off (4.608 um)
      - grade, first make signoff
+     - grade, clean run at 80eaeb1
    * - input port to register
      - 1,395
      - 1,303
      - 274
      - 262
+     - 1,119
    * - register to output port
      - 284
      - 142
      - 96
      - 154
+     - 136
    * - ``cfg_clk`` and ``core_clk`` crossing
      - 805
      - 976
      - 686
      - 648
+     - 651
    * - cluster to tap
      - 68
      - 770
      - 283
      - 409
+     - 394
    * - tap to neighbouring tap
      - 562
      - 376
      - 63
      - 127
+     - 80
    * - tap to tap, same stretch
      - 194
      - 37
      - 21
      - 43
+     - 39
    * - top control
      - 2,131
      - 1,516
      - 391
      - 351
+     - 322
    * - total
      - 5,439
      - 5,120
      - 1,814
      - 1,994
+     - 2,741
 
 The shorter tree alone did not cut the hold buffers: with the factors on,
 the grade's tops had about as many as 1.0, and more from the clusters to
@@ -134,6 +143,12 @@ the taps, where the cluster's faster clock-to-output meets tap registers
 balanced to the cluster's insertion. The factors were the larger part.
 The crossing keeps most of its buffers, since ``cfg_clk`` and
 ``core_clk`` come from different ports and share no clock cell.
+
+The clean run at 80eaeb1 has the top grid of run record "The grade top's
+static drop at the cluster pins" and the clusters with each memory clock
+buffer in front of its memory. Its top holds 2,741 hold buffers, half of
+1.0's, but 857 more on the input ports than the first make signoff. Why
+the input ports gained them was not traced.
 
 Not done: the 900 MHz top keeps the factors, and was not laid out again
 without them.

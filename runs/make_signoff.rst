@@ -481,3 +481,146 @@ with the memory clock buffers in front of their memories), which would
 bring the drop sum to about 2.45%. The top's needs a stronger grid. The
 comparison of the cluster's view with flat timing fails on cluster 0's
 scan inputs by a constant offset (signoff/pending).
+
+Clean runs at 80eaeb1
+---------------------
+
+Release 1.1's runs: one fresh clone of commit 80eaeb1 for each grade,
+each with an empty ``build/``, both started at 11:44 on this machine's
+15 cores and 47 GB::
+
+    make signoff GRADE=1ghz SIGNOFF_ARGS=--record SIGNOFF_JOBS=3 SIGNOFF_CHECK_THREADS=2
+    make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=3 SIGNOFF_CHECK_THREADS=2
+
+Commit 80eaeb1 builds the same layouts as 2527842: the commits between
+them change a run record and the review table alone. An earlier pair of
+clean runs of 2527842 was cut off when the machine was shut down, with
+the tops' sign-off runs still going; nothing of it is used here.
+
+The 900 MHz run
+~~~~~~~~~~~~~~~
+
+It ended after about 181 minutes with::
+
+    signoff: 34 of 34 steps passed (A0 B0)
+
+The A0 cluster took 27.4 minutes to lay out, the A0 top 9.1, the ECO 0.7
+and B0's top GDS 3.0; the clusters' sign-off runs 28.3 and 30.5 minutes
+and the tops' 117.2 and 115.8. Verdicts::
+
+    SIGNOFF PASS pea_cluster: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pea_cluster_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pea_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS pea_top_b0: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``lock`` is not applicable in these clones, which have no copy of the
+locked limits beside them; the release runs below were made from a
+checkout that has one, and there ``lock`` passes. The recording runs
+wrote a ``runs/signoff.csv`` whose 900 MHz rows equal the committed ones:
+every main figure of release 1.0 came out again (setup +64.9 ps and hold
++14.5 ps in the cluster, +87.6 ps and +10.1 ps in the top, IR 0.751% and
+1.841%). Flat timing: +70.5 ps setup at SS, +9.8 ps hold at FF,
+``core_clk`` skew 65.4 ps at SS and 52.2 ps at FF, ``cfg_clk`` offset at
+most 10.2 ps, as in release 1.0. The view check, which now compares paths
+between their ends (run record "The grade's cluster view against flat
+timing"), passes with its largest difference at +1.4 ps at SS and
++0.6 ps at FF, both on the pessimistic side.
+
+The 1 GHz run
+~~~~~~~~~~~~~
+
+The A0 cluster took 12.5 minutes to lay out, the A0 top 6.1, the ECO 0.6
+and B0's top GDS 2.1; the clusters' sign-off runs 21.9 and 22.1 minutes,
+the B0 top's 116.6.
+
+The A0 top's sign-off run was killed by the kernel 30 minutes in, for
+lack of memory (``Out of memory: Killed process ... (python3)``, 7.4 GB
+resident), and the IR sum after it failed for lack of its report::
+
+    FAIL a0_top_signoff: exit -9, no verdict (30.0 min, build/signoff_1ghz/steps/a0_top_signoff.log)
+    FAIL a0_ir-sum: FAIL ir_sum: no report build/signoff_1ghz/pea_top/report.json (exit 2) (0.0 min, build/signoff_1ghz/steps/a0_ir-sum.log)
+
+At that moment four tops' sign-off runs of the two clones were going at
+once, with two release runs of the grade's clusters started beside them
+from a third checkout; the machine's use peaked at 47.9 GB. Each top
+sign-off run was seen holding 7 to 8 GB in its own process, besides the
+tools it starts. The cluster release runs were stopped, the A0 top's
+step and the IR sum were run again by their own targets in the same
+clone, starting at 13:18::
+
+    make build/signoff_1ghz/steps/a0_top_signoff.status GRADE=1ghz SIGNOFF_ARGS=--record SIGNOFF_JOBS=3
+    make build/signoff_1ghz/steps/a0_ir-sum.status GRADE=1ghz SIGNOFF_ARGS=--record SIGNOFF_JOBS=3
+    make signoff-summary GRADE=1ghz
+
+The A0 top's run passed after 121.9 minutes, and the summary of the
+clone then read::
+
+    PASS a0_top_signoff: SIGNOFF PASS pea_top_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record (121.9 min, build/signoff_1ghz/steps/a0_top_signoff.log)
+    PASS a0_ir-sum: pass every rail, worst figures: 0.316 + 1.893 = 2.209% (at most 3%) (0.0 min, build/signoff_1ghz/steps/a0_ir-sum.log)
+    signoff: 34 of 34 steps passed (A0 B0)
+
+The rerun read the same layouts as the first attempt: its layout steps
+had passed and were not run again.
+
+Verdicts::
+
+    SIGNOFF PASS pea_cluster_1ghz: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pea_cluster_1ghz_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pea_top_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS pea_top_1ghz_b0: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cluster (A0, B0)
+     - Top (A0, B0)
+   * - Setup at SS
+     - +60.6 ps, +63.4 ps
+     - +18.9 ps, +18.9 ps
+   * - Hold at FF
+     - +14.5 ps, +14.5 ps
+     - +10.2 ps, +10.2 ps
+   * - Static drop, VDD and VSS
+     - 0.316% and 0.306% (both revisions)
+     - 1.887% (u_cluster7) and 1.893% (u_cluster0), the same in B0
+   * - Power
+     - 61.7 mW
+     - 517.8 mW, 517.8 mW
+   * - Placed cells
+     - 19,062, 19,078 (16 added by the ECO, 0 moved)
+     - 61,507
+   * - drc
+     - pass
+     - pass, 230 of 1,148 windows
+
+Own checks: flat timing +2.3 ps setup at SS (``u_egress_fifo.m_axis_tdata[79]``)
+and +10.5 ps hold at FF, ``core_clk`` skew 38.7 ps at SS and 26.2 ps at
+FF (B0 38.8 and 26.3 ps), ``cfg_clk`` offset -21.2 ps on the mean at SS,
+at most 25.8 ps apart; the view check within +0.6 ps at SS and -0.1 ps at
+FF on both revisions; the IR sum 0.316 + 1.893 = 2.209%; SLVT 6.70% in
+the cluster and 8.19% in the top; scan shift of all 20 and 32 chains;
+the four-state reset checks; the floorplan and chain checks; B0's
+checks and proof.
+
+Hand-off views of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff GRADE=1ghz HANDOFF_THREADS=2`` ran in the grade's clone
+after its sign-off steps, remade no layout stage, and ended with::
+
+    handoff: A0 pea_cluster in build/handoff_1ghz/A0/pea_cluster
+    handoff: A0 pea_top in build/handoff_1ghz/A0/pea_top
+    handoff: B0 pea_cluster in build/handoff_1ghz/B0/pea_cluster
+    handoff: B0 pea_top in build/handoff_1ghz/B0/pea_top
+
+Each cluster folder holds 16 files (GDS, LEF, DEF and database, both
+netlists, Liberty and SPEF at the three corners, SDC of both modes, pin
+order and scan chains) and each top folder 13 (no Liberty view). The
+grade is a drop-in: ``flow/pin_order.py`` on the 900 MHz clone's final
+DEFs gives the same lines for every signal pin as the grade's
+``pin_order.txt``, at both levels (447 pins of the top, 301 of the
+cluster, each with its edge, order, layer and centre), and the tops'
+die areas are the same. Only the supply shape counts differ (the grade's
+cluster has 17 VSS shapes on M5 against 18, and its top 904 and 910
+supply shapes against 910 and 918), as the grids differ.

@@ -17,34 +17,34 @@ pea_cluster,wire_length_um,153903
 pea_cluster_1ghz,bench_cycles,11553
 pea_cluster_1ghz,bench_ingress_beats_per_cycle,1
 pea_cluster_1ghz,bench_mac_per_pe_cycle,1
-pea_cluster_1ghz,cell_area_um2,2586.19
+pea_cluster_1ghz,cell_area_um2,2618.36
 pea_cluster_1ghz,core_area_um2,9399.38
 pea_cluster_1ghz,die_area_um2,9399.38
 pea_cluster_1ghz,excepted_endpoints,0
 pea_cluster_1ghz,exceptions,4
-pea_cluster_1ghz,hold_slack_ns,0.014789
+pea_cluster_1ghz,hold_slack_ns,0.014499
 pea_cluster_1ghz,period_ns,1
-pea_cluster_1ghz,power_mw,61.6893
-pea_cluster_1ghz,setup_slack_ns,0.067675
+pea_cluster_1ghz,power_mw,61.6761
+pea_cluster_1ghz,setup_slack_ns,0.060578
 pea_cluster_1ghz,synth_cells,13968
 pea_cluster_1ghz,timed_endpoints,12458
-pea_cluster_1ghz,wire_length_um,150903
+pea_cluster_1ghz,wire_length_um,154648
 pea_cluster_1ghz_b0,bench_cycles,11553
 pea_cluster_1ghz_b0,bench_ingress_beats_per_cycle,1
 pea_cluster_1ghz_b0,bench_mac_per_pe_cycle,1
-pea_cluster_1ghz_b0,cell_area_um2,2588.64
+pea_cluster_1ghz_b0,cell_area_um2,2620.81
 pea_cluster_1ghz_b0,cells_added_or_moved,16
 pea_cluster_1ghz_b0,core_area_um2,9399.38
 pea_cluster_1ghz_b0,die_area_um2,9399.38
 pea_cluster_1ghz_b0,excepted_endpoints,0
 pea_cluster_1ghz_b0,exceptions,4
-pea_cluster_1ghz_b0,hold_slack_ns,0.014809
+pea_cluster_1ghz_b0,hold_slack_ns,0.014484
 pea_cluster_1ghz_b0,period_ns,1
-pea_cluster_1ghz_b0,power_mw,61.6953
-pea_cluster_1ghz_b0,setup_slack_ns,0.067682
+pea_cluster_1ghz_b0,power_mw,61.6822
+pea_cluster_1ghz_b0,setup_slack_ns,0.063375
 pea_cluster_1ghz_b0,synth_cells,14260
 pea_cluster_1ghz_b0,timed_endpoints,12474
-pea_cluster_1ghz_b0,wire_length_um,151136
+pea_cluster_1ghz_b0,wire_length_um,154888
 pea_cluster_b0,bench_cycles,11553
 pea_cluster_b0,bench_ingress_beats_per_cycle,1
 pea_cluster_b0,bench_mac_per_pe_cycle,1
@@ -80,35 +80,35 @@ pea_top,wire_length_um,542855
 pea_top_1ghz,bench_cycles,11553
 pea_top_1ghz,bench_ingress_beats_per_cycle,1
 pea_top_1ghz,bench_mac_per_pe_cycle,1
-pea_top_1ghz,cell_area_um2,8729.83
+pea_top_1ghz,cell_area_um2,8718.9
 pea_top_1ghz,core_area_um2,109948
 pea_top_1ghz,die_area_um2,109948
 pea_top_1ghz,excepted_endpoints,74
 pea_top_1ghz,exceptions,10
-pea_top_1ghz,hold_slack_ns,0.009989
+pea_top_1ghz,hold_slack_ns,0.01022
 pea_top_1ghz,max_delays_ns,7.6
 pea_top_1ghz,period_ns,1
-pea_top_1ghz,power_mw,517.842
-pea_top_1ghz,setup_slack_ns,0.053569
-pea_top_1ghz,synth_cells,38066
+pea_top_1ghz,power_mw,517.778
+pea_top_1ghz,setup_slack_ns,0.018917
+pea_top_1ghz,synth_cells,38002
 pea_top_1ghz,timed_endpoints,51370
-pea_top_1ghz,wire_length_um,555842
+pea_top_1ghz,wire_length_um,538161
 pea_top_1ghz_b0,bench_cycles,11553
 pea_top_1ghz_b0,bench_ingress_beats_per_cycle,1
 pea_top_1ghz_b0,bench_mac_per_pe_cycle,1
-pea_top_1ghz_b0,cell_area_um2,8729.83
+pea_top_1ghz_b0,cell_area_um2,8718.9
 pea_top_1ghz_b0,core_area_um2,109948
 pea_top_1ghz_b0,die_area_um2,109948
 pea_top_1ghz_b0,excepted_endpoints,74
 pea_top_1ghz_b0,exceptions,10
-pea_top_1ghz_b0,hold_slack_ns,0.009989
+pea_top_1ghz_b0,hold_slack_ns,0.01022
 pea_top_1ghz_b0,max_delays_ns,7.6
 pea_top_1ghz_b0,period_ns,1
-pea_top_1ghz_b0,power_mw,517.89
-pea_top_1ghz_b0,setup_slack_ns,0.053569
-pea_top_1ghz_b0,synth_cells,38066
+pea_top_1ghz_b0,power_mw,517.826
+pea_top_1ghz_b0,setup_slack_ns,0.018917
+pea_top_1ghz_b0,synth_cells,38002
 pea_top_1ghz_b0,timed_endpoints,51370
-pea_top_1ghz_b0,wire_length_um,555842
+pea_top_1ghz_b0,wire_length_um,538161
 pea_top_b0,bench_cycles,11553
 pea_top_b0,bench_ingress_beats_per_cycle,1
 pea_top_b0,bench_mac_per_pe_cycle,1
