@@ -328,9 +328,10 @@ test named below.
        revisions. The cluster had three more draws; the top had none.
      - medium
      - Two more draws of the 1.0 top (seeds 1 and 2), each on its own
-       230 windows. The grade's tops get the same before release 1.1.
+       230 windows, and the same two draws on the grade's A0 top.
      - runs/pea_top_drc_draws.rst: both draws pass on the 1.0 top and on
-       the grade's A0 top of commit 2527842.
+       the grade's A0 top of commit 2527842, whose layout the clean run at
+       80eaeb1 builds again; the B0 tops were not drawn again.
      - fixed
    * - G2
      - The 50 supply vias left out at the context memories' pin edge are a

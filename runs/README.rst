@@ -745,4 +745,4 @@ sign-off command's; the others are the flow's own at its final stage.
      - cluster +60.6; top +18.9 sign-off; flat +2.3
      - cluster +14.5; top +10.2; flat +10.5
      - 0
-     - all four SIGNOFF PASS; 34 of 34 steps after the A0 top's step, killed for lack of memory, ran again; IR sum 2.209%; skew 38.7 ps
+     - all four SIGNOFF PASS, also with --release; 34 of 34 steps after the A0 top's step, killed for lack of memory, ran again; IR sum 2.209%; skew 38.7 ps; release 1.1

@@ -603,6 +603,56 @@ the cluster and 8.19% in the top; scan shift of all 20 and 32 chains;
 the four-state reset checks; the floorplan and chain checks; B0's
 checks and proof.
 
+Release runs of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command ran with ``--release`` at each level of the grade,
+each with its own ``--out`` under ``build/signoff_1ghz/release/``, from a
+second checkout of commit 80eaeb1 that lies beside the project's copy of
+the locked limits, so that ``lock`` is judged there. That checkout held
+the ``runs/signoff.csv`` that the grade's recording runs had written (the
+file that the release commit holds), and its ``build/`` was the grade
+clone's. A release run holds every figure to the record and allows no
+open item.
+
+* The clusters, ``-j 2`` each, side by side. Their first two attempts
+  (12:20 and 14:20) were stopped after 28 and 10 minutes to free memory
+  for the tops' runs; the third ran from 14:46.
+* The B0 top, ``-j 3``, from 14:20, after B0's recording run.
+* The A0 top, ``-j 3``, from 14:37, while A0's recording run was still
+  going. The file with A0's new figures was copied into the checkout at
+  15:30, when the recording run had ended, about an hour before this
+  run's record check. The check read the new figures: the file of
+  80eaeb1 holds the A0 top's setup slack of the grade's first run,
+  +53.6 ps, which lies 34.7 ps from this run's +18.9 ps, beyond the
+  record's 20 ps.
+
+Their lines::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pea_cluster_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 160 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pea_cluster_1ghz_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 6855 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pea_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 7056 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pea_top_1ghz_b0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+These runs make commit 3b3acb8, which holds the recorded figures that
+they were held to, release 1.1. The 900 MHz grade's release runs were
+not made again: release 1.0's stand, and the 900 MHz clean run above
+recorded the same figures.
+
 Hand-off views of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
