@@ -1,13 +1,15 @@
 // AXI4-Lite slave and register map on cfg_clk. The write and read channels
 // are independent and take one transfer at a time, and a write takes address
 // and data together when no response is waiting and the core is ready.
-// Commands, load words and buffer pops leave as one-cycle strobes next to
-// fields that stay put until the core has sampled them, and the core's
-// stretched events set IRQ_STATUS.
+// A transfer taken at one edge is carried out at the next. Commands, load
+// words and buffer pops leave as one-cycle strobes next to fields that stay
+// put until the core has sampled them, and the core's stretched events set
+// IRQ_STATUS.
 module pea_axil_slave (
     input  wire        clock,
     input  wire        port_reset_n,
     input  wire        reset_n,
+    input  wire        core_port_reset_n,
 
     // AXI4-Lite
     input  wire [15:0] s_axil_awaddr,
@@ -18,14 +20,14 @@ module pea_axil_slave (
     input  wire        s_axil_wvalid,
     output wire        s_axil_wready,
     output reg  [1:0]  s_axil_bresp,
-    output reg         s_axil_bvalid,
+    output wire        s_axil_bvalid,
     input  wire        s_axil_bready,
     input  wire [15:0] s_axil_araddr,
     input  wire        s_axil_arvalid,
     output wire        s_axil_arready,
     output reg  [31:0] s_axil_rdata,
     output reg  [1:0]  s_axil_rresp,
-    output reg         s_axil_rvalid,
+    output wire        s_axil_rvalid,
     input  wire        s_axil_rready,
     output reg         cfg_irq,
 
@@ -121,15 +123,52 @@ assign busy = running | offloading | load_strobe;
 assign ready = core_ready;
 assign status = {28'd0, ready, offloading, running, busy};
 
-// The ready outputs fall at once with the port reset, which gates only the
-// pins. Inside, a transfer is taken on the registered readies, so that no
-// register sees the reset between clock edges.
+// The ready and valid outputs fall at once with the port copies of the
+// resets, which gate only the pins: the cfg_rst_n copy gates all five, and
+// the core_rst_n copy the write readies, so that no write is taken once the
+// core reset is asserted. The register side decides at the next edge, from
+// the offer it registered at the edge that took the transfer and from plain
+// delayed copies of the port resets at that edge, which is the pins'
+// decision without a reset reaching a register between clock edges.
 reg write_ready;
 reg read_ready;
+reg write_valid;
+reg read_valid;
+reg cfg_port_delay;
+reg core_port_delay;
 
-assign s_axil_awready = write_ready & port_reset_n;
-assign s_axil_wready = write_ready & port_reset_n;
+assign s_axil_awready = write_ready & port_reset_n & core_port_reset_n;
+assign s_axil_wready = write_ready & port_reset_n & core_port_reset_n;
 assign s_axil_arready = read_ready & port_reset_n;
+assign s_axil_bvalid = write_valid & port_reset_n;
+assign s_axil_rvalid = read_valid & port_reset_n;
+
+always @(posedge clock) begin
+    cfg_port_delay <= port_reset_n;
+    core_port_delay <= core_port_reset_n;
+end
+
+// a write offered on the readies, and its address, data and strobes
+reg        write_offered;
+reg [15:0] write_address;
+reg [31:0] write_data;
+reg [3:0]  write_strobe;
+
+always @(posedge clock) begin
+    if (!reset_n) begin
+        write_offered <= 1'b0;
+    end else begin
+        write_offered <= s_axil_awvalid & s_axil_wvalid & write_ready;
+    end
+end
+
+always @(posedge clock) begin
+    if (write_ready) begin
+        write_address <= s_axil_awaddr;
+        write_data <= s_axil_wdata;
+        write_strobe <= s_axil_wstrb;
+    end
+end
 
 // write decode
 wire        write_accept;
@@ -144,16 +183,16 @@ wire        command_error;
 wire        command_good;
 wire        write_error;
 
-assign write_accept = s_axil_awvalid & s_axil_wvalid & write_ready;
-assign write_word = s_axil_awaddr[15:2];
+assign write_accept = write_offered & cfg_port_delay & core_port_delay;
+assign write_word = write_address[15:2];
 assign write_mapped = write_word <= RUN_HOLDS;
-assign byte_mask = {{8{s_axil_wstrb[3]}}, {8{s_axil_wstrb[2]}}, {8{s_axil_wstrb[1]}}, {8{s_axil_wstrb[0]}}};
-assign command_op = s_axil_wdata[1:0];
-assign refused = busy | ~ready;
+assign byte_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
+assign command_op = write_data[1:0];
+assign refused = busy;
 assign write_command = write_accept & (write_word == COMMAND);
 assign write_load = write_accept & (write_word == LOAD_DATA_HI);
 assign command_good = (command_op == OP_RUN) | (command_op == OP_OFFLOAD);
-assign command_error = (write_command | write_load) & refused;
+assign command_error = ((write_command & command_good) | write_load) & refused;
 assign write_error = ~write_mapped | ((write_word == COMMAND) & (refused | ~command_good)) | ((write_word == LOAD_DATA_HI) & refused);
 
 // new register values under the byte strobes
@@ -163,34 +202,34 @@ wire [15:0] written_address;
 wire [23:0] map_mask;
 wire [23:0] map_data;
 
-assign written_range = (run_range & ~byte_mask[15:0]) | (s_axil_wdata[15:0] & byte_mask[15:0]);
-assign written_repeat = (run_repeat & ~byte_mask[15:0]) | (s_axil_wdata[15:0] & byte_mask[15:0]);
-assign written_address = (load_address & ~byte_mask[15:0]) | (s_axil_wdata[15:0] & byte_mask[15:0]);
+assign written_range = (run_range & ~byte_mask[15:0]) | (write_data[15:0] & byte_mask[15:0]);
+assign written_repeat = (run_repeat & ~byte_mask[15:0]) | (write_data[15:0] & byte_mask[15:0]);
+assign written_address = (load_address & ~byte_mask[15:0]) | (write_data[15:0] & byte_mask[15:0]);
 assign map_mask = {byte_mask[29:24], byte_mask[21:16], byte_mask[13:8], byte_mask[5:0]};
-assign map_data = {s_axil_wdata[29:24], s_axil_wdata[21:16], s_axil_wdata[13:8], s_axil_wdata[5:0]};
+assign map_data = {write_data[29:24], write_data[21:16], write_data[13:8], write_data[5:0]};
 
 // The write readies rise together for one cycle once address and data are
-// both waiting and no response is, so that neither channel is taken alone.
-// They wait for the core to be ready, so that no write is taken while the
-// logic behind it is in reset.
+// both waiting and no write is being carried out or answered, so that
+// neither channel is taken alone. They wait for the core to be ready, so
+// that no write is taken while the logic behind it is in reset.
 always @(posedge clock) begin
     if (!reset_n) begin
         write_ready <= 1'b0;
     end else begin
-        write_ready <= s_axil_awvalid & s_axil_wvalid & ~write_ready & ~s_axil_bvalid & ready;
+        write_ready <= s_axil_awvalid & s_axil_wvalid & ~write_ready & ~write_offered & ~write_valid & ready;
     end
 end
 
 // write response
 always @(posedge clock) begin
     if (!reset_n) begin
-        s_axil_bvalid <= 1'b0;
+        write_valid <= 1'b0;
         s_axil_bresp <= OKAY;
     end else if (write_accept) begin
-        s_axil_bvalid <= 1'b1;
+        write_valid <= 1'b1;
         s_axil_bresp <= write_error ? SLVERR : OKAY;
     end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        write_valid <= 1'b0;
     end
 end
 
@@ -211,7 +250,7 @@ always @(posedge clock) begin
         egress_map_high <= 24'd0;
     end else if (write_accept) begin
         if (write_word == IRQ_ENABLE) begin
-            irq_enable <= (irq_enable & ~byte_mask[3:0]) | (s_axil_wdata[3:0] & byte_mask[3:0]);
+            irq_enable <= (irq_enable & ~byte_mask[3:0]) | (write_data[3:0] & byte_mask[3:0]);
         end
         if (write_word == RUN_RANGE) begin
             run_range <= written_range;
@@ -220,15 +259,15 @@ always @(posedge clock) begin
             run_repeat <= written_repeat;
         end
         if (write_word == LOAD_DATA_LO) begin
-            load_data_low <= (load_data_low & ~byte_mask) | (s_axil_wdata & byte_mask);
+            load_data_low <= (load_data_low & ~byte_mask) | (write_data & byte_mask);
         end
         if (write_word == OFFLOAD_ADDR) begin
-            offload_address <= (offload_address & ~byte_mask[8:0]) | (s_axil_wdata[8:0] & byte_mask[8:0]);
-            offload_pe <= (offload_pe & ~byte_mask[13:12]) | (s_axil_wdata[13:12] & byte_mask[13:12]);
-            offload_cluster <= (offload_cluster & ~byte_mask[18:16]) | (s_axil_wdata[18:16] & byte_mask[18:16]);
+            offload_address <= (offload_address & ~byte_mask[8:0]) | (write_data[8:0] & byte_mask[8:0]);
+            offload_pe <= (offload_pe & ~byte_mask[13:12]) | (write_data[13:12] & byte_mask[13:12]);
+            offload_cluster <= (offload_cluster & ~byte_mask[18:16]) | (write_data[18:16] & byte_mask[18:16]);
         end
         if (write_word == OFFLOAD_COUNT) begin
-            offload_count <= (offload_count & ~byte_mask[9:0]) | (s_axil_wdata[9:0] & byte_mask[9:0]);
+            offload_count <= (offload_count & ~byte_mask[9:0]) | (write_data[9:0] & byte_mask[9:0]);
         end
         if (write_word == INGRESS_MAP0) begin
             ingress_map_low <= (ingress_map_low & ~map_mask) | (map_data & map_mask);
@@ -259,7 +298,7 @@ end
 // load word and its target, held for the core
 always @(posedge clock) begin
     if (write_load) begin
-        load_data_high <= s_axil_wdata;
+        load_data_high <= write_data;
         load_target <= load_address;
     end
 end
@@ -290,9 +329,9 @@ wire [3:0] irq_status_next;
 wire [3:0] irq_enable_next;
 
 assign irq_set = {ingress_last_event, command_error, offload_done_event, run_done_event};
-assign irq_clear = (write_accept & (write_word == IRQ_STATUS)) ? (s_axil_wdata[3:0] & byte_mask[3:0]) : 4'd0;
+assign irq_clear = (write_accept & (write_word == IRQ_STATUS)) ? (write_data[3:0] & byte_mask[3:0]) : 4'd0;
 assign irq_status_next = (irq_status & ~irq_clear) | irq_set;
-assign irq_enable_next = (write_accept & (write_word == IRQ_ENABLE)) ? ((irq_enable & ~byte_mask[3:0]) | (s_axil_wdata[3:0] & byte_mask[3:0])) : irq_enable;
+assign irq_enable_next = (write_accept & (write_word == IRQ_ENABLE)) ? ((irq_enable & ~byte_mask[3:0]) | (write_data[3:0] & byte_mask[3:0])) : irq_enable;
 
 always @(posedge clock) begin
     if (!reset_n) begin
@@ -304,11 +343,21 @@ always @(posedge clock) begin
     end
 end
 
+// a read offered on the ready, and its address
+reg        read_offered;
+reg [15:0] read_address;
+
+always @(posedge clock) begin
+    if (read_ready) begin
+        read_address <= s_axil_araddr;
+    end
+end
+
 // read decode
 reg [31:0] read_value;
 
-assign read_accept = s_axil_arvalid & read_ready;
-assign read_word = s_axil_araddr[15:2];
+assign read_accept = read_offered & cfg_port_delay;
+assign read_word = read_address[15:2];
 assign read_pop = read_accept & (read_word == OFFLOAD_DATA) & offload_head_valid;
 
 always @(*) begin
@@ -335,19 +384,27 @@ always @(*) begin
 end
 
 // read response. The read ready rises only once the registers have left
-// reset, two edges after the port copy releases the pin.
+// reset, two edges after the port copy releases the pin, and again once no
+// read is being carried out or answered.
 always @(posedge clock) begin
     if (!reset_n) begin
-        s_axil_rvalid <= 1'b0;
+        read_offered <= 1'b0;
+        read_valid <= 1'b0;
         s_axil_rresp <= OKAY;
         read_ready <= 1'b0;
-    end else if (read_accept) begin
-        s_axil_rvalid <= 1'b1;
-        s_axil_rresp <= (read_word <= RUN_HOLDS) ? OKAY : SLVERR;
-        read_ready <= 1'b0;
-    end else if (s_axil_rready | ~s_axil_rvalid) begin
-        s_axil_rvalid <= 1'b0;
-        read_ready <= 1'b1;
+    end else begin
+        read_offered <= s_axil_arvalid & read_ready;
+        if (read_accept) begin
+            read_valid <= 1'b1;
+            s_axil_rresp <= (read_word <= RUN_HOLDS) ? OKAY : SLVERR;
+        end else if (s_axil_rready) begin
+            read_valid <= 1'b0;
+        end
+        if (s_axil_arvalid & read_ready) begin
+            read_ready <= 1'b0;
+        end else if (~read_offered & (s_axil_rready | ~read_valid)) begin
+            read_ready <= 1'b1;
+        end
     end
 end
 

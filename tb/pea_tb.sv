@@ -9,6 +9,10 @@ module pea_tb;
   localparam logic [15:0] COMMAND = 16'h08;
   localparam logic [15:0] IRQ_STATUS = 16'h0C;
   localparam logic [15:0] IRQ_ENABLE = 16'h10;
+  localparam logic [15:0] RUN_RANGE = 16'h14;
+  localparam logic [15:0] RUN_REPEAT = 16'h18;
+  localparam logic [15:0] LOAD_ADDR = 16'h1C;
+  localparam logic [15:0] LOAD_DATA_LO = 16'h20;
   localparam logic [15:0] LOAD_DATA_HI = 16'h24;
   localparam logic [15:0] OFFLOAD_ADDR = 16'h28;
   localparam logic [15:0] OFFLOAD_COUNT = 16'h2C;
@@ -377,6 +381,8 @@ module pea_tb;
       if (m_axis_tvalid !== 1'b0)
         fail("m_axis_tvalid is not low while core_rst_n is asserted or within two edges of its release");
     end
+    if (!core_rst_n && {s_axil_awready, s_axil_wready} !== 2'b00)
+      fail("awready or wready not low while core_rst_n is asserted");
     if (core_rst_n && core_release_window > 0)
       core_release_window--;
     if (core_rst_n && last_rst_n_core) begin
@@ -418,6 +424,8 @@ module pea_tb;
         if ({s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b000)
           fail("awready, wready or arready not low while cfg_rst_n is asserted or within two edges of its release");
       end
+      if (!cfg_rst_n && {s_axil_bvalid, s_axil_rvalid} !== 2'b00)
+        fail("bvalid or rvalid not low while cfg_rst_n is asserted");
       if (cfg_rst_n && cfg_release_window > 0)
         cfg_release_window--;
       if (cfg_rst_n && last_rst_n_cfg) begin
@@ -844,6 +852,12 @@ module pea_tb;
     expect_true(out_next > base_out && out_next < out_limit && in_next < in_avail,
                 "core reset not in mid-traffic");
 
+    // unknown ops while the run is busy: SLVERR, and IRQ_STATUS.error stays clear
+    cfg_drive_point();
+    write_expect(COMMAND, 32'd0, SLVERR);
+    write_expect(COMMAND, 32'd3, SLVERR);
+    read_expect(IRQ_STATUS, 32'd0, 32'h4);
+
     @(negedge core_clk);
     #(sample_delay / 2.0);
     core_rst_n = 1'b0;
@@ -1123,6 +1137,135 @@ module pea_tb;
     repeat (10) cfg_drive_point();
   endtask
 
+  // Slot 255 as a run that does nothing: NOP on every PE of every cluster,
+  // no lanes, no beats
+  task automatic quiet_slot();
+    for (int pe = 0; pe < 4; pe++) begin
+      write_expect(LOAD_ADDR, 32'h8000 | 32'(pe << 8) | 32'd255, OKAY);
+      write_expect(LOAD_DATA_LO, 32'd0, OKAY);
+      write_expect(LOAD_DATA_HI, 32'd0, OKAY);
+    end
+    write_expect(LOAD_ADDR, 32'h8000 | 32'(2 << 10) | 32'd255, OKAY);
+    write_expect(LOAD_DATA_HI, 32'd0, OKAY);
+    write_expect(LOAD_ADDR, 32'(3 << 10) | 32'd255, OKAY);
+    write_expect(LOAD_DATA_HI, 32'd0, OKAY);
+    write_expect(RUN_RANGE, 32'h0000_FFFF, OKAY);
+    write_expect(RUN_REPEAT, 32'd0, OKAY);
+    wait_core(LOAD_SETTLE);
+    cfg_drive_point();
+  endtask
+
+  // A RUN or LOAD_DATA_HI write whose readies are already high when
+  // core_rst_n falls, half or one and a half core cycles before the edge that
+  // takes it. It may be refused, or wait for core_ready, but a write that the
+  // pins take and answer OKAY must be carried out: the run sets run_done, and
+  // the row (cluster 5, PE 2, row 120) offloads as loaded.
+  task automatic write_at_core_reset(input logic run, input logic late);
+    logic [31:0] target;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] data;
+    logic [63:0] row;
+    logic [1:0] response;
+    logic taken;
+    logic response_done;
+    int words;
+    int count;
+
+    target = 32'd120 | 32'(2 << 8) | 32'(1 << 10) | 32'(5 << 12);
+    low = next_random();
+    high = next_random();
+    if (run) begin
+      write_expect(IRQ_STATUS, 32'hF, OKAY);
+    end else begin
+      write_expect(LOAD_ADDR, target, OKAY);
+      write_expect(LOAD_DATA_LO, 32'd0, OKAY);
+      write_expect(LOAD_DATA_HI, 32'd0, OKAY);
+      write_expect(LOAD_ADDR, target, OKAY);
+      write_expect(LOAD_DATA_LO, low, OKAY);
+      wait_core(LOAD_SETTLE);
+      cfg_drive_point();
+    end
+
+    s_axil_awaddr = run ? COMMAND : LOAD_DATA_HI;
+    s_axil_wdata = run ? 32'd1 : high;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    count = 0;
+    while (s_axil_awready !== 1'b1 && count < 100) begin
+      cfg_drive_point();
+      count++;
+    end
+    expect_true(s_axil_awready === 1'b1, "write before the core reset not offered awready");
+
+    // awready rose at the last cfg_clk edge, and the next one takes the write
+    if (late)
+      do @(negedge core_clk); while (cfg_clk !== 1'b0);
+    #(sample_delay / 2.0);
+    core_rst_n = 1'b0;
+    taken = 1'b0;
+    response_done = 1'b0;
+    count = 0;
+    while (!(response_done && count >= CORE_RESET_HOLD) && count < 400) begin
+      if (late && count == 0)
+        #(sample_delay / 2.0);
+      else
+        cfg_sample_point();
+      if (s_axil_awvalid && s_axil_awready)
+        taken = 1'b1;
+      if (s_axil_bvalid && s_axil_bready) begin
+        response_done = 1'b1;
+        response = s_axil_bresp;
+      end
+      cfg_drive_point();
+      if (taken) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end
+      count++;
+      if (count == CORE_RESET_HOLD) begin
+        #(sample_delay / 2.0);
+        core_rst_n = 1'b1;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    expect_true(response_done, "write across the core reset not answered");
+    poll(STATUS, 32'h8, 32'h8);
+    $display("%0s met by core_rst_n %0s core cycles before the edge that takes it: response %0d",
+             run ? "RUN" : "LOAD_DATA_HI", late ? "0.5" : "1.5", response);
+
+    if (run) begin
+      wait_core(200);
+      cfg_drive_point();
+      read_value(IRQ_STATUS, data);
+      if (response === OKAY)
+        expect_true(data[0] === 1'b1, "RUN taken after core_rst_n fell was answered OKAY, and no run followed");
+    end else begin
+      write_expect(OFFLOAD_ADDR, 32'd480 | 32'(2 << 12) | 32'(5 << 16), OKAY);
+      write_expect(OFFLOAD_COUNT, 32'd4, OKAY);
+      write_expect(COMMAND, 32'd2, OKAY);
+      row = '0;
+      words = 0;
+      count = 0;
+      while (words < 4 && count < 200) begin
+        read_value(OFFLOAD_DATA, data);
+        if (data[31]) begin
+          row[16 * words +: 16] = data[15:0];
+          words++;
+        end
+        count++;
+      end
+      expect_true(words == 4, "offload of the loaded row incomplete");
+      expect_true(row === 64'd0 || row === {high, low}, $sformatf("row reads %h, neither the old 0 nor the load", row));
+      if (response === OKAY)
+        expect_true(row === {high, low}, "LOAD_DATA_HI taken after core_rst_n fell was answered OKAY, and its row was not written");
+      poll(IRQ_STATUS, 32'h2, 32'h2);
+    end
+    write_expect(IRQ_STATUS, 32'hF, OKAY);
+  endtask
+
   // with no run, the ingress FIFO takes four beats and then drops tready
   task automatic fifo_fill(input int left_over);
     wait_core(60);
@@ -1319,6 +1462,12 @@ module pea_tb;
     expect_true(out_next == out_limit && in_next == in_avail,
                 $sformatf("streams incomplete at the end: %0d/%0d egress, %0d/%0d ingress",
                           out_next, out_limit, in_next, in_avail));
+    if (test_name == "reset_writes") begin
+      activity = "writes at a core reset";
+      quiet_slot();
+      for (int kind = 0; kind < 4; kind++)
+        write_at_core_reset(kind[1], kind[0]);
+    end
     finish_bench();
   end
 
