@@ -80,8 +80,16 @@ endif
 $(BUILD_DIR)/$(BLOCK).pg.v: $(BUILD_DIR)/final.odb $(HANDOFF_SCRIPT) | $(LOG_DIR)
 	STAGE=handoff VIEW=supply $(LAYOUT_RUN) $(HANDOFF_SCRIPT) 2>&1 | tee $(LOG_DIR)/handoff_supply.log > /dev/null
 
-$(BUILD_DIR)/$(BLOCK).%.sdc: $(BUILD_DIR)/final.odb $(HANDOFF_SCRIPT) $(SDC_FILES) | $(LOG_DIR)
-	STAGE=handoff VIEW=sdc MODE=$* $(LAYOUT_RUN) $(HANDOFF_SCRIPT) 2>&1 | tee $(LOG_DIR)/handoff_sdc_$*.log > /dev/null
+# The clock periods in ps that each mode's SDC must give: the functional
+# ones of the level's design description in the grade, and scan shift at
+# 100 MHz in every grade (constraints document)
+HANDOFF_DESIGN := designs/$(BLOCK)$(GRADE_SUFFIX).json
+HANDOFF_PERIODS_func = $(shell python3 -c 'import json, sys; print(" ".join("%s %g" % (c["port"], round(c["period_ns"] * 1000, 3)) for c in json.load(open(sys.argv[1]))["clocks"]))' $(HANDOFF_DESIGN))
+HANDOFF_PERIODS_shift = $(shell python3 -c 'import json, sys; print(" ".join("%s 10000" % c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(HANDOFF_DESIGN))
+
+$(BUILD_DIR)/$(BLOCK).%.sdc: $(BUILD_DIR)/final.odb $(HANDOFF_SCRIPT) $(SDC_FILES) $(HANDOFF_DESIGN) | $(LOG_DIR)
+	STAGE=handoff VIEW=sdc MODE=$* HANDOFF_PERIODS="$(HANDOFF_PERIODS_$*)" \
+	  $(LAYOUT_RUN) $(HANDOFF_SCRIPT) 2>&1 | tee $(LOG_DIR)/handoff_sdc_$*.log | grep -E 'handoff:|ERROR'
 
 # Views made in the build folder stay there for the next hand-off
 .SECONDARY: $(BUILD_DIR)/$(BLOCK).pg.v $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(BLOCK)_$(corner).spef) \

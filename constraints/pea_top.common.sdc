@@ -4,6 +4,16 @@
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# The core_clk and cfg_clk pins may arrive up to 20 ps apart, either sign
+# (integration notes, "Clocks"), so every path from one clock to the other,
+# ports timed against the other clock among them, takes that skew on top of
+# the uncertainty of paths within one clock, for setup and for hold.
+set clock_pin_skew 20
+foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
+    set_clock_uncertainty -setup [expr {35 + $clock_pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -hold [expr {10 + $clock_pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -79,7 +89,13 @@ set_max_delay [expr {$core_period + 500}] -ignore_clock_latency -from [get_ports
 set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
-# The cfg_rst_n synchronizer gates awready, wready and arready in the same
-# way, within one cfg_clk period from pin to pin, so with the 1100 ps output
-# budget inside it the bound is one cfg_clk period and 1100 ps.
-set_max_delay [expr {$cfg_period + 1100}] -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready}]
+# The west core_rst_n synchronizer gates awready and wready as well, so that
+# no write is taken once the core reset is asserted. With the 1100 ps output
+# budget inside it, that bound is one core_clk period and 1100 ps.
+set_max_delay [expr {$core_period + 1100}] -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {s_axil_awready s_axil_wready}]
+
+# The cfg_rst_n synchronizer gates awready, wready, arready, bvalid and
+# rvalid in the same way, within one cfg_clk period from pin to pin, so with
+# the 1100 ps output budget inside it the bound is one cfg_clk period and
+# 1100 ps.
+set_max_delay [expr {$cfg_period + 1100}] -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready s_axil_bvalid s_axil_rvalid}]

@@ -1,5 +1,6 @@
 # Flat timing of the array at one corner: the top's netlist with each cluster copy's netlist and parasitics.
-# Exits 1 when the core_clk skew or the cfg_clk offset at the crossings passes its limit, or an input is unusable.
+# Exits 1 when the setup slack at the slow corner or the hold slack at the fast corner is negative, when the
+# core_clk skew or the cfg_clk offset at the crossings passes its limit, or when an input is unusable.
 
 proc fail {message} {
   puts "flat_timing: FAIL $message"
@@ -209,6 +210,16 @@ puts -nonewline $out $text
 close $out
 puts $text
 
+# Setup is judged at the slow corner and hold at the fast one
+if {$corner eq "slow" && $setup_wns < 0} {
+  fail [format "setup WNS %.1f ps at the slow corner" [sta::time_sta_ui $setup_wns]]
+}
+if {$corner eq "fast" && $hold_wns < 0} {
+  fail [format "hold WNS %.1f ps at the fast corner" [sta::time_sta_ui $hold_wns]]
+}
+if {$corner ni {slow fast}} {
+  fail "corner $corner is neither slow nor fast"
+}
 if {$skew > $limit} {
   fail [format "core_clk skew of %.1f ps is over %s ps" $skew $limit]
 }
