@@ -89,10 +89,10 @@ set_max_delay [expr {$core_period + 500}] -ignore_clock_latency -from [get_ports
 set_max_delay $cfg_period -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
-# The west core_rst_n synchronizer gates awready and wready as well, so that
-# no write is taken once the core reset is asserted. With the 1100 ps output
-# budget inside it, that bound is one core_clk period and 1100 ps.
-set_max_delay [expr {$core_period + 1100}] -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {s_axil_awready s_axil_wready}]
+# The register side's cfg_clk synchronizer of core_rst_n gates awready and
+# wready, so that no write is taken once the core reset is asserted, within
+# one cfg_clk period and the 1100 ps output budget as well.
+set_max_delay [expr {$cfg_period + 1100}] -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {s_axil_awready s_axil_wready}]
 
 # The cfg_rst_n synchronizer gates awready, wready, arready, bvalid and
 # rvalid in the same way, within one cfg_clk period from pin to pin, so with

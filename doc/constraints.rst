@@ -43,8 +43,7 @@ and late derates on all cells and nets. The ``core_clk`` and ``cfg_clk``
 pins may arrive up to 20 ps apart, either sign (integration notes,
 "Clocks"), so the top gives every path from one clock to the other 20 ps
 more of each, 55 ps for setup and 30 ps for hold. That counts the ports
-timed against the other clock too, such as ``s_axil_awready``, which the
-core reset's synchronizer gates. The SRAM views are typical only, so
+timed against the other clock too. The SRAM views are typical only, so
 the cluster derates their arcs and checks by 10%, which turns the 218 ps
 clock to output of ``fakeram_256x64`` into 240 ps and its 50 ps setup into
 55 ps.
@@ -97,10 +96,10 @@ period plus the budget.
      - ``s_axis_tready``, ``m_axis_tvalid``
      - 1111
      - 1611
-   * - ``core_rst_n``
+   * - ``core_rst_n``, through its ``cfg_clk`` synchronizer
      - ``s_axil_awready``, ``s_axil_wready``
-     - 1111
-     - 2211
+     - 2222
+     - 3322
    * - ``cfg_rst_n``
      - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
        ``s_axil_bvalid``, ``s_axil_rvalid``
@@ -216,7 +215,7 @@ its link inputs, which covers the derate on unshared clock paths of up to
 
 The top's reset bounds count in the grade's periods: 1000 ps from
 ``core_rst_n``, 1500 ps from it to ``s_axis_tready`` and ``m_axis_tvalid``
-and 2100 ps to the AXI4-Lite write readies, 2000 ps from ``cfg_rst_n`` and
+and 3100 ps to the AXI4-Lite write readies, 2000 ps from ``cfg_rst_n`` and
 3100 ps from it to the AXI4-Lite readies and valids. The 20 ps between the
 clock pins is the same in both grades.
 

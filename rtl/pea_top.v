@@ -54,6 +54,7 @@ localparam EGRESS_DEPTH = 31;
 // resets
 wire cfg_port_reset_n;
 wire cfg_reset_n;
+wire cfg_core_port_reset_n;
 wire core_port_reset_n;
 wire core_reset_n;
 wire east_port_reset_n;
@@ -65,6 +66,15 @@ pea_reset_sync u_cfg_reset_sync (
     .sync_reset_n(cfg_reset_n)
 );
 
+// The register side's own synchronizer of core_rst_n gates the write readies
+// from the moment the core reset is asserted, and releases them on cfg_clk.
+pea_reset_sync u_cfg_core_reset_sync (
+    .clock(cfg_clk),
+    .async_reset_n(core_rst_n),
+    .port_reset_n(cfg_core_port_reset_n),
+    .sync_reset_n()
+);
+
 pea_reset_sync u_core_reset_sync (
     .clock(core_clk),
     .async_reset_n(core_rst_n),
@@ -73,10 +83,10 @@ pea_reset_sync u_core_reset_sync (
 );
 
 // A second core synchronizer sits at the east end and gates m_axis_tvalid
-// from beside its pin. The port copies gate only handshakes (the stream
-// handshakes, and at the west end the AXI4-Lite write readies), and the core
-// side's registers reset from the stretched spine reset at their end of the
-// spine, so that no unit leaves reset before the units that feed it.
+// from beside its pin. Both port copies only gate the stream handshakes, and
+// the core side's registers reset from the stretched spine reset at their
+// end of the spine, so that no unit leaves reset before the units that feed
+// it.
 pea_reset_sync u_east_reset_sync (
     .clock(core_clk),
     .async_reset_n(core_rst_n),
@@ -114,7 +124,7 @@ pea_axil_slave u_axil_slave (
     .clock(cfg_clk),
     .port_reset_n(cfg_port_reset_n),
     .reset_n(cfg_reset_n),
-    .core_port_reset_n(core_port_reset_n),
+    .core_port_reset_n(cfg_core_port_reset_n),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),

@@ -82,7 +82,7 @@ foreach cluster $clusters {
 set reset_y [expr {([pin_y core_rst_n] + [pin_y cfg_rst_n]) / 2.0}]
 set west_top [expr {min($reset_y + $reset_guide_size / 2.0, $tap_bottom)}]
 guide west_resets [list 0.0 [expr {$west_top - $reset_guide_size}] $reset_guide_size $west_top] \
-  [list u_core_reset_sync u_cfg_reset_sync]
+  [list u_core_reset_sync u_cfg_reset_sync u_cfg_core_reset_sync]
 
 set valid_y [pin_y m_axis_tvalid]
 set east_bottom [expr {max($valid_y - $reset_guide_size / 2.0, 0.0)}]
