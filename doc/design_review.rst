@@ -206,8 +206,9 @@ named below.
      - high
      - Registers reset from a copy two plain stages behind the
        synchronizer, which changes only on a clock edge; the direct stage
-       only gates handshake outputs, and the slave takes transfers on its
-       registered readies.
+       only gates handshake outputs, and the slave carries out a transfer
+       one edge after taking it, from the registered offer and delayed
+       copies of the port resets, so it does what the pins showed.
      - ``make reset-fanout``, which fails on the earlier RTL with 41
        register pins reached between edges, and bench run
        ``+test=reset_writes``, which asserts ``cfg_rst_n`` at eight points

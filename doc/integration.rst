@@ -149,9 +149,10 @@ top views with the GDS that places the B0 cluster.
      - parasitics of the routed block, extracted at each corner
      - timing with the netlist, flat or with the cluster's view
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - the constraints of each mode as the timer reads them on the routed
-       block, written out as plain SDC (the files in ``constraints/``
-       source the sign-off helper)
+     - the constraints of each mode in the grade of the folder, as the
+       timer reads them on the routed block, written out as plain SDC (the
+       files in ``constraints/`` source the sign-off helper); the hand-off
+       fails unless each clock has its grade's period
      - timing the block in the chip's modes
    * - ``pin_order.txt``
      - every signal pin with its edge, order along that edge, layer and

@@ -43,7 +43,8 @@ every output launched on the rising edge of the clock named for it.
      - in
      - async
      - west
-     - reset of the ``cfg_clk`` domain, asserted asynchronously
+     - reset of the ``cfg_clk`` domain, asserted asynchronously, held
+       low for at least one ``cfg_clk`` cycle
    * - ``s_axil_awaddr``
      - 16
      - in
@@ -91,7 +92,7 @@ every output launched on the rising edge of the clock named for it.
      - in
      - ``cfg_clk``
      - west
-     - read address
+     - read address (byte address, bits 1:0 ignored)
    * - ``s_axil_arvalid``, ``s_axil_arready``
      - 1, 1
      - in, out
@@ -186,7 +187,9 @@ every output launched on the rising edge of the clock named for it.
 Both stream interfaces follow AXI4-Stream: a beat moves in a cycle in which
 ``tvalid`` and ``tready`` are both high, and a source keeps ``tvalid`` and
 its data until the beat moves. The AXI4-Lite slave follows AXI4-Lite with
-16-bit addresses and 32-bit data, without ``prot`` signals.
+16-bit addresses and 32-bit data, without ``prot`` signals. It carries out a
+transfer at the ``cfg_clk`` edge after the one that takes it, and
+``bvalid`` or ``rvalid`` rises at that edge.
 
 Cluster ports
 -------------
@@ -208,7 +211,9 @@ Cluster ports
      - 1
      - in
      - south
-     - synchronous reset from the tap, low for at least 16 cycles
+     - synchronous reset from the tap, low for at least 16 cycles. Items,
+       loads and offload requests are taken from the second cycle in which
+       ``rst_n`` is high
    * - ``sl_slot``
      - 8
      - in
@@ -337,7 +342,8 @@ with the item of slot ``s`` on the ``sl_`` pins in cycle ``c``:
      - ``r + 1``
 
 The data on ``eg_lane*``, ``lw_out_data``, ``le_out_data`` and
-``ol_out_data`` is undefined while its valid is low.
+``ol_out_data`` is undefined while its valid is low. A slot or an offload
+request may come in the cycle after a load and sees the loaded word.
 
 In the top, cluster ``i``'s ``le_out_*`` drives cluster ``i+1``'s
 ``lw_in_*``, cluster ``i+1``'s ``lw_out_*`` drives cluster ``i``'s
@@ -352,7 +358,8 @@ Register map
 
 Registers are 32 bits wide at word addresses. Bits not listed read as zero
 and are ignored on a write. Read-write registers honour ``s_axil_wstrb``.
-A write to COMMAND or LOAD_DATA_HI acts whatever the strobes.
+A write to COMMAND or LOAD_DATA_HI acts whatever the strobes and takes all
+of ``s_axil_wdata``.
 
 .. list-table::
    :header-rows: 1
@@ -471,24 +478,25 @@ A write to COMMAND or LOAD_DATA_HI acts whatever the strobes.
 A read or write of any other offset gets SLVERR; a read then returns zero.
 A write to a read-only register is ignored, and a read of COMMAND or
 LOAD_DATA_HI returns zero, both with OKAY. ``IRQ_STATUS.error`` is set only
-by a refused command or load, not by an unmapped offset or an unknown
-``op``. IRQ_STATUS clears the bits written as 1 in the bytes whose strobe
-is set. An event sets its IRQ_STATUS bit even in the cycle of a write that
-clears it. STATUS, RUN_SLOTS, RUN_HOLDS and OFFLOAD_DATA show the core
-side, so a ``cfg_rst_n`` alone leaves them as they are.
+by a RUN, OFFLOAD or LOAD_DATA_HI write refused because the array is busy,
+not by an unmapped offset or an unknown ``op``. IRQ_STATUS clears the bits
+written as 1 in the bytes whose strobe is set. An event sets its IRQ_STATUS
+bit even in the cycle of a write that clears it. STATUS, RUN_SLOTS,
+RUN_HOLDS and OFFLOAD_DATA show the core side, so a ``cfg_rst_n`` alone
+leaves them as they are.
 
 Load window
 ~~~~~~~~~~~
 
 A word is loaded by writing LOAD_DATA_LO and then LOAD_DATA_HI. The space
 takes: context, 64 bits at word 7:0 of the PE's context memory; data row,
-64 bits at row 6:0 of the PE's data memory; slot table, LOAD_DATA_LO at
-word 7:0; issue table, LOAD_DATA_LO bits 2:0 at entry 7:0 (cluster and PE
-ignored). With bit 15 set the word goes to every cluster. The load reaches
-the memory within 20 ``core_clk`` cycles of the write response, before any
-later command can act; ``STATUS.busy`` covers only the cycle after the
-write. A load still on its way when ``core_rst_n`` is asserted may or may
-not reach its memory.
+64 bits at row 6:0 (word bit 7 is ignored) of the PE's data memory; slot
+table, LOAD_DATA_LO at word 7:0; issue table, LOAD_DATA_LO bits 2:0 at
+entry 7:0 (cluster and PE ignored). With bit 15 set the word goes to every
+cluster. The load reaches the memory within 20 ``core_clk`` cycles of the
+write response, before any later command can act; ``STATUS.busy`` covers
+only the cycle after the write. A load still on its way when ``core_rst_n``
+is asserted may or may not reach its memory.
 
 Commands
 ~~~~~~~~
@@ -531,28 +539,34 @@ Where requests meet
      - the read returns the value before the write
    * - Write address and write data
      - accepted together: ``awready`` and ``wready`` rise together for one
-       cycle, the cycle after both are valid with no response waiting
+       cycle, the cycle after both are valid with no earlier write being
+       carried out or answered
    * - Write and read requests waiting in the same cycle
      - both are accepted; the channels are independent
    * - Any write while the core reset is asserted or ``STATUS.core_ready``
        is 0
-     - ``awready`` and ``wready`` stay low and the write waits; it is taken
-       once ``core_ready`` is 1 and then carried out as usual
+     - ``awready`` and ``wready`` fall as soon as ``core_rst_n`` falls and
+       stay low until ``core_ready`` is 1. The write waits, and is then
+       taken and carried out as usual
    * - Read while the core reset is asserted or ``STATUS.core_ready`` is 0
-     - answered; STATUS reads ``core_ready`` 0, OFFLOAD_DATA reads with
-       the valid bit clear and pops nothing
-   * - LOAD_DATA_HI write while STATUS.busy, or taken in the cycle in
-       which ``core_ready`` falls
+     - answered. A read taken at or after the third rising edge of
+       ``core_clk`` after ``core_rst_n`` falls finds ``core_ready`` 0 in
+       STATUS and OFFLOAD_DATA with the valid bit clear, and pops nothing.
+       An earlier read of OFFLOAD_DATA may still return and pop a word of
+       the offload being dropped
+   * - LOAD_DATA_HI write while STATUS.busy
      - SLVERR, the word is not loaded, LOAD_ADDR is not advanced, and
        ``IRQ_STATUS.error`` is set
-   * - COMMAND write while STATUS.busy (a command while another runs,
-       offload during a run), or taken in the cycle in which
-       ``core_ready`` falls
+   * - RUN or OFFLOAD written to COMMAND while STATUS.busy (a command while
+       another runs, offload during a run)
      - SLVERR, no effect on the command in progress, ``IRQ_STATUS.error``
        is set
-   * - Register writes other than LOAD_DATA_HI and COMMAND during a run
-     - take effect; RUN_RANGE, RUN_REPEAT and the maps are read only at
-       RUN, so the run in progress is unchanged
+   * - Register writes other than LOAD_DATA_HI and COMMAND during a run or
+       offload
+     - take effect. RUN_RANGE, RUN_REPEAT and the maps are read only at
+       RUN, so the run in progress is unchanged, and OFFLOAD_ADDR and
+       OFFLOAD_COUNT are read only at OFFLOAD, so an offload in progress
+       is unchanged
    * - OFFLOAD_DATA read of an empty buffer
      - returns 0 with the valid bit clear, pops nothing
    * - Ingress beats while no run needs them
@@ -564,17 +578,17 @@ Where requests meet
    * - Data memory read and write of one row at the same edge
      - the read returns the row as it was before the write
    * - ``core_rst_n`` asserted in mid-transfer
-     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once; a beat is
-       neither taken nor given at the pins in that cycle; the run or
-       offload is dropped, and the FIFOs empty; a write taken by the
-       register side up to three ``cfg_clk`` cycles after the reset falls,
-       before the register side sees it, is lost with them
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``awready`` and ``wready``
+       fall at once, so no beat or write is taken or given at the pins in
+       that cycle. The run or offload is dropped and the FIFOs empty. A
+       write taken before the fall is answered as usual, but the load or
+       command that it carries may be lost with the traffic in flight
    * - ``cfg_rst_n`` asserted in mid-transfer
-     - ``awready``, ``wready`` and ``arready`` fall at once; no
-       transfer is accepted at the pins; the registers take their reset
-       values two ``cfg_clk`` cycles later; a write that was waiting with
-       its ready high in the cycle in which the reset falls may still be
-       carried out, whole
+     - ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` fall
+       at once, so no transfer is accepted and no response is given at the
+       pins. The registers take their reset values at the third rising edge
+       of ``cfg_clk`` after the fall. A transfer taken before the fall may
+       still be carried out, but no response to it appears after the fall
    * - A transfer offered in the first cycle after a reset port rises
      - held by the source until the ready output rises; it is then
        accepted once. After ``cfg_rst_n``, ``arready`` rises at the fifth
@@ -583,7 +597,3 @@ Where requests meet
        ``wready`` then rise for a waiting write once ``core_ready`` is 1.
        After ``core_rst_n``, ``s_axis_tready`` rises 22 ``core_clk``
        cycles after the port, and writes wait for ``core_ready``
-   * - OFFLOAD_DATA read waiting with ``arready`` high in the cycle in
-       which ``cfg_rst_n`` falls
-     - the read may be taken inside and pop its word, although the pin
-       shows no handshake; the host, in reset too, never sees that word

@@ -355,8 +355,8 @@ input register loads only when the neighbour's valid is set, so a link word
 stays on the switch input until the next valid word replaces it. Link words
 from outside the row (west of cluster 0, east of cluster 7) never arrive.
 
-With three PEs, select value 3 reads zero and an offload request for PE 3
-returns a zero word.
+With three PEs, select value 3 reads zero, an offload request for PE 3
+returns a zero word, and a load for PE 3 is ignored.
 
 Ingress lanes are driven by the spine tap and change only when a slot that
 takes an ingress beat reaches the cluster, so a program can read one beat
@@ -389,7 +389,8 @@ Status
 ``st_active`` is high while any slot, link or egress valid is in the
 cluster's pipeline. The top uses it to find the end of a run's drain. It
 comes from a register, so it rises two cycles after a slot reaches the
-``sl_`` pins and falls one cycle after the last valid has left.
+``sl_`` pins and falls at ``E6`` of the last slot, one array edge after its
+write back. A link word arriving from a neighbour does not raise it.
 
 Top
 ---
@@ -560,7 +561,7 @@ Offload buffer
 
 A request reaches cluster 7 after 9 cycles, is read in 3 and returns over 8
 chain hops and a top register: about 21 cycles. AXI4-Lite reads take at
-least four core cycles each, so a buffer of 8 words keeps the host busy; the
+least six core cycles each, so a buffer of 8 words keeps the host busy; the
 offload rate is set by the host's reads.
 
 Reset
@@ -580,20 +581,22 @@ asynchronous reset.
      - Resets the command sequencer, slot counter, FIFOs, spine and, through
        each tap's reset stage, every cluster. A run or offload in progress
        stops with no completion event; FIFO contents and offload words are
-       dropped. ``s_axis_tready`` and ``m_axis_tvalid`` fall at once. SRAM
-       contents and the issue table are kept. The AXI4-Lite side goes on:
-       reads are answered and ``STATUS.core_ready`` reads 0, but the write
-       channel holds ``awready`` and ``wready`` low until
-       ``STATUS.core_ready`` reads 1, so no write is taken while the core
-       is in reset. Every unit of the top leaves reset with the clusters,
-       from the stretched spine reset, so no stale push, credit or chain
-       word gets in after a short reset; ``s_axis_tready`` rises 22 cycles
-       after ``core_rst_n`` rises.
+       dropped. ``s_axis_tready``, ``m_axis_tvalid``, ``awready`` and
+       ``wready`` fall at once. SRAM contents and the issue table are
+       kept. The AXI4-Lite side goes on: reads are answered and
+       ``STATUS.core_ready`` reads 0, but ``awready`` and ``wready`` stay
+       low until ``STATUS.core_ready`` reads 1, so no write is taken while
+       the core is in reset. Every unit of the top leaves reset with the
+       clusters, from the stretched spine reset, so no stale push, credit
+       or chain word gets in after a short reset; ``s_axis_tready`` rises
+       22 cycles after ``core_rst_n`` rises.
    * - ``cfg_rst_n`` alone
      - Resets the AXI4-Lite slave and every register in the map to its
-       reset value. ``awready``, ``wready`` and ``arready`` fall at once.
-       A run or offload in progress goes on; its completion sets its
-       ``IRQ_STATUS`` bit if it comes after the reset is released.
+       reset value. ``awready``, ``wready``, ``arready``, ``bvalid`` and
+       ``rvalid`` fall at once. A run or offload in progress goes on; its
+       completion sets its ``IRQ_STATUS`` bit if it comes at or after the
+       fifth rising edge of ``cfg_clk`` after the port rises, when
+       ``arready`` rises.
    * - both
      - As both rows above.
 
@@ -614,20 +617,36 @@ registers, so a write taken in the first cycle that ``awready`` allows
 after a core reset finds every cluster out of reset.
 
 Each synchronizer gives two copies of its reset. Its second stage falls as
-soon as the port falls, between clock edges, and it only gates the
-handshake outputs (``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready`` for ``cfg_rst_n``, ``s_axis_tready`` and
-``m_axis_tvalid`` for ``core_rst_n``). The registers reset from a copy two
-plain register stages later, which changes only on a clock edge, so
-registers enter reset two cycles of their clock after the port falls. Fed
-from the second stage directly, a register could catch a reset that falls
-just before its edge with some bits cleared and others not: a load word on
-the ``cfg_clk`` side could be half cleared while its strobe still crossed
-to ``core_clk``, and neither RTL simulation nor static timing would show
-it. A write that the register side has taken in the few cycles before it
-sees a core reset is lost with the rest of the traffic in flight, and one
-taken in the cycle in which ``cfg_rst_n`` falls, while ``awready`` already
-reads low at the pin, may still be carried out whole.
+soon as the port falls, between clock edges, and it gates only handshake
+outputs at their pins. The ``cfg_rst_n`` copy gates all five of the
+AXI4-Lite slave (``awready``, ``wready``, ``arready``, ``bvalid`` and
+``rvalid``), the west ``core_rst_n`` copy gates ``s_axis_tready``, and the
+east one gates ``m_axis_tvalid``. A third synchronizer of ``core_rst_n``,
+clocked by ``cfg_clk``, gates ``awready`` and ``wready`` and gives no
+register copy, so that those pins are released on a ``cfg_clk`` edge and
+their path stays within ``cfg_clk``. The
+registers reset from a copy two plain register stages later, which changes
+only on a clock edge, so registers enter reset two cycles of their clock
+after the port falls. Fed from the second stage directly, a register could
+catch a reset that falls just before its edge with some bits cleared and
+others not: a load word on the ``cfg_clk`` side could be half cleared while
+its strobe still crossed to ``core_clk``, and neither RTL simulation nor
+static timing would show it.
+
+Because the pins can close between edges, the register side does not act
+at the edge that takes a transfer. At that edge it registers the handshake,
+the address, data and strobes, and plain delayed copies of both port
+copies, and it carries out the transfer at the next ``cfg_clk`` edge from
+those registers alone, so it does exactly what the pins showed. A write
+taken just before ``core_rst_n`` falls is answered, but the load or command
+it carries may be lost with the rest of the traffic in flight. A transfer
+taken just before ``cfg_rst_n`` falls may still be carried out, and its
+response stays hidden until the registers have cleared it. This is why
+``cfg_rst_n`` must be low across at least one rising edge of ``cfg_clk``.
+The port copy rises at the second edge after the port rises, and the
+registers are cleared at the third edge after it falls, so a pulse that
+spans no edge would open the pins one edge before a stale ``bvalid`` or
+``rvalid`` is cleared.
 
 Clocks
 ------
