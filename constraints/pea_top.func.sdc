@@ -19,8 +19,20 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] pea_top.common.sdc]
 
-# Scan chains, idle in this mode, with the stream interfaces' budget
-set_input_delay {*}$core -max 500 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 500 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Scan chains, idle in this mode, with the stream interfaces' budget. Chain
+# 31 holds the top's cfg_clk flops, so its ports count from cfg_clk, and
+# the other chains' from core_clk.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 31} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 500 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max 500 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$cfg -max 500 [get_ports {scan_in[31]}]
+set_input_delay {*}$cfg -min 0 [get_ports {scan_in[31]}]
+set_output_delay {*}$cfg -max 500 [get_ports {scan_out[31]}]
+set_output_delay {*}$cfg -min 0 [get_ports {scan_out[31]}]

@@ -66,7 +66,9 @@ routing, so ``scan_in`` and ``scan_out`` get 4000 ps of outside delay each
 and the top keeps 2000 ps of the 10 ns period for the wire from the west
 pins to cluster 0 and from cluster 7, or the last flop of a top chain, to
 the east pins. In ``func`` the chains are idle, and the scan ports get the
-500 ps budget of the stream interfaces.
+500 ps budget of the stream interfaces, from ``core_clk`` except for chain
+31. That chain holds the top's ``cfg_clk`` flops and ends 785 um from its
+port, so its ports count from ``cfg_clk``, the clock of its data.
 
 Resets
 ------
