@@ -746,3 +746,27 @@ sign-off command's; the others are the flow's own at its final stage.
      - cluster +14.5; top +10.2; flat +10.5
      - 0
      - all four SIGNOFF PASS, also with --release; 34 of 34 steps after the A0 top's step, killed for lack of memory, ran again; IR sum 2.209%; skew 38.7 ps; release 1.1
+   * - `1 GHz top, write readies gated by the core_clk synchronizer, a052ffb <register_side_repair.rst>`_
+     - route
+     - -354.2 (``s_axil_awready``)
+     - -13.9
+     - 0
+     - the gate's clocked release is a core period against the 1,100 ps output budget
+   * - `1 GHz top, the register side's own core_rst_n synchronizer, e54146e <register_side_repair.rst>`_
+     - route
+     - -18.3 (``scan_out[31]``)
+     - +7.3
+     - 0
+     - chain 31's last hop timed against core_clk with the 20 ps of pin skew
+   * - `1 GHz top, chain 31's ports from cfg_clk, 7f68932 <register_side_repair.rst>`_
+     - sign-off slack and electrical checks
+     - +25.0 route; +29.3 sign-off; flat +31.7
+     - +7.3 route; +4.5 sign-off; flat +7.3
+     - 0
+     - both checks pass; 2,970 hold buffers; flat check seen to fail on two bad constraint files
+   * - `900 MHz top, 7f68932 <register_side_repair.rst>`_
+     - sign-off slack and electrical checks
+     - +40.5 route; +87.5 sign-off
+     - +5.2 route; +6.5 sign-off
+     - 0
+     - both checks pass; 6,658 hold buffers

@@ -674,3 +674,127 @@ cluster, each with its edge, order, layer and centre), and the tops'
 die areas are the same. Only the supply shape counts differ (the grade's
 cluster has 17 VSS shapes on M5 against 18, and its top 904 and 910
 supply shapes against 910 and 918), as the grids differ.
+
+Steps at 7f68932
+----------------
+
+After the register side's repair and the new top constraints
+(runs/register_side_repair.rst), both grades ran every step of ``make
+signoff`` with ``SIGNOFF_ARGS=--record SIGNOFF_JOBS=3
+SIGNOFF_CHECK_THREADS=2`` in the working checkout, whose ``build/`` was
+empty when the session began. The layouts came first: both grades'
+clusters at 4 threads side by side (the 900 MHz cluster took 29 minutes,
+the grade's 12), then their tops at 4 threads. Each grade's two cluster
+sign-off steps ran by their own targets while the tops were laid out,
+and the rest by ``make signoff-steps``, without the ``signoff`` target's
+clearing of the step folder, both grades side by side from 23:22::
+
+    make -j3 build/signoff_1ghz/steps/a0_cluster_signoff.status build/signoff_1ghz/steps/b0_cluster_signoff.status GRADE=1ghz SIGNOFF_ARGS=--record SIGNOFF_JOBS=3
+    make -k -j4 signoff-steps GRADE=1ghz SIGNOFF_ARGS=--record SIGNOFF_JOBS=3 SIGNOFF_CHECK_THREADS=2
+    make signoff-summary GRADE=1ghz
+
+and the same without ``GRADE`` for 900 MHz. The layout steps found every
+layout up to date. Verdicts, with ``lock`` judged in every run::
+
+    SIGNOFF PASS pea_cluster: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pea_cluster_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pea_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS pea_top_b0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS pea_cluster_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pea_cluster_1ghz_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pea_top_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS pea_top_1ghz_b0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and each grade's summary ended with ``signoff: 34 of 34 steps passed (A0
+B0)``. The clusters' sign-off runs took 25 to 27 minutes and the tops' 95
+to 97, four at once. The machine then held about 44 GB of its 47 GB and
+9 GB more in a 32 GB swap file added by hand for these runs, so that no
+run was killed as in release 1.1's.
+
+Two things differ from a run of the target. The 1 GHz A0 top's scan
+shift step failed first::
+
+    FAIL a0_scan-shift-pea_top: FAIL scan_shift.py: build/pea_top_1ghz/scan_chains.txt is newer than build/pea_top_1ghz/final.v; rebuild the netlist from the stitched block (exit 2)
+
+because the top had been built once more up to the clock tree after a
+check's run with a bad constraint file (runs/register_side_repair.rst,
+"Flat timing"), which wrote the chain list anew. The stitch and clock
+tree databases came out equal to the first by content, so the routed
+netlist was not rewritten and kept its older date. The netlist's date
+was set to the present and the step run again by its own target; it
+passed with all 32 chains shifting. And the steps ran in the working
+checkout rather than in a fresh clone, so they show what commit 7f68932
+builds only as far as the stamps of its stages do.
+
+The recorded figures changed for the tops and for the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 900 MHz top, 1.1
+     - 900 MHz top, 7f68932
+     - 1 GHz top, 1.1
+     - 1 GHz top, 7f68932
+   * - setup at SS (ps)
+     - +87.6
+     - +87.5
+     - +18.9
+     - +29.3
+   * - hold at FF (ps)
+     - +10.1
+     - +6.5
+     - +10.2
+     - +4.5
+   * - power (mW)
+     - 466.4
+     - 465.8
+     - 517.8
+     - 516.9
+   * - cell area (um2)
+     - 7,750
+     - 7,880
+     - 8,719
+     - 8,825
+   * - timed endpoints
+     - 51,370
+     - 51,648
+     - 51,370
+     - 51,648
+
+Bench cycles rose from 11,553 to 13,051 with the new checks, and the
+clusters' power at the typical corner moved by under 0.1 mW with the
+bench's activity. Flat timing, the IR sum and the other own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 900 MHz
+     - 1 GHz
+   * - flat setup at SS, hold at FF
+     - +78.0 ps, +6.6 ps
+     - +31.7 ps, +7.3 ps
+   * - ``core_clk`` skew at SS, FF
+     - 69.1 ps, 54.1 ps
+     - 50.0 ps, 31.6 ps
+   * - ``cfg_clk`` registers from their partners, at most
+     - 26.9 ps
+     - 30.4 ps
+   * - view check, largest difference at SS, FF
+     - +1.4 ps, +0.6 ps
+     - +0.6 ps, -0.1 ps
+   * - IR sum
+     - 0.749 + 1.839 = 2.587%
+     - 0.316 + 1.890 = 2.207%
+   * - SLVT share, cluster and top
+     - 4.25%, 1.97%
+     - 6.70%, 8.67%
+
+No ``--release`` run was made at 7f68932.
+
+``make handoff GRADE=1ghz HANDOFF_THREADS=2`` then wrote both revisions'
+views of the grade, each SDC from the grade's constraints::
+
+    handoff: build/pea_top_1ghz/pea_top.func.sdc from constraints/pea_top_1ghz.func.sdc, periods core_clk 1000.0000 cfg_clk 2000.0000
+    handoff: build/pea_top_1ghz/pea_top.shift.sdc from constraints/pea_top_1ghz.shift.sdc, periods core_clk 10000.0000 cfg_clk 10000.0000
