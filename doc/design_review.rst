@@ -366,5 +366,7 @@ test named below.
        5,439 in the 1.0 top, 1,994 in the grade's top of its first make
        signoff, 262 of them on input ports (1.0: 1,395) and 648 at the
        crossing (1.0: 805); 2,741 in the clean run at 80eaeb1, 1,119 of
-       them on input ports and 651 at the crossing.
+       them on input ports and 651 at the crossing; 2,970 at 7f68932,
+       with the 20 ps of pin skew on the crossing (1,084 and 845), and
+       6,658 in the 900 MHz top of 7f68932 (runs/register_side_repair.rst).
      - fixed in the grade
