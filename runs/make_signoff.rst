@@ -798,3 +798,10 @@ views of the grade, each SDC from the grade's constraints::
 
     handoff: build/pea_top_1ghz/pea_top.func.sdc from constraints/pea_top_1ghz.func.sdc, periods core_clk 1000.0000 cfg_clk 2000.0000
     handoff: build/pea_top_1ghz/pea_top.shift.sdc from constraints/pea_top_1ghz.shift.sdc, periods core_clk 10000.0000 cfg_clk 10000.0000
+
+Fresh clones of 7f68932, one for each grade with an empty ``build/``,
+then ran ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=3
+SIGNOFF_CHECK_THREADS=2`` (with ``GRADE=1ghz`` in the grade's), from
+01:06. Their layout steps wrote the same ``final.def`` as the working
+checkout, byte for byte, for all six layouts (both grades' A0 and B0
+clusters and tops; md5sum of each pair).
