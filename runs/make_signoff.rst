@@ -805,3 +805,9 @@ SIGNOFF_CHECK_THREADS=2`` (with ``GRADE=1ghz`` in the grade's), from
 01:06. Their layout steps wrote the same ``final.def`` as the working
 checkout, byte for byte, for all six layouts (both grades' A0 and B0
 clusters and tops; md5sum of each pair).
+
+The 1 GHz clone's run ended at 03:39 with ``signoff: 34 of 34 steps
+passed (A0 B0)`` and SIGNOFF PASS at all four levels (28, 29, 29 and 29
+checks, ``lock`` judged). Its recorded 1 GHz rows of ``runs/signoff.csv``
+equal the committed ones, and its flat timing, IR sum and other own
+checks gave the figures above.
