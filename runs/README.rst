@@ -770,3 +770,15 @@ sign-off command's; the others are the flow's own at its final stage.
      - +5.2 route; +6.5 sign-off
      - 0
      - both checks pass; 6,658 hold buffers
+   * - `Steps of make signoff, both grades, working checkout at 7f68932 <make_signoff.rst>`_
+     - sign-off, all eight levels
+     - top +87.5 (900 MHz), +29.3 (1 GHz); flat +78.0, +31.7
+     - top +6.5, +4.5; flat +6.6, +7.3
+     - 0
+     - all eight SIGNOFF PASS; 34 of 34 steps in each grade; IR sums 2.587% and 2.207%
+   * - `make signoff GRADE=1ghz from a fresh clone, commit 7f68932 <make_signoff.rst>`_
+     - sign-off, all four levels
+     - as the steps above
+     - as the steps above
+     - 0
+     - all four SIGNOFF PASS, 34 of 34 steps, recorded figures equal; final DEFs equal byte for byte
