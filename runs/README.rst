@@ -782,3 +782,9 @@ sign-off command's; the others are the flow's own at its final stage.
      - as the steps above
      - 0
      - all four SIGNOFF PASS, 34 of 34 steps, recorded figures equal; final DEFs equal byte for byte
+   * - `make signoff from a fresh clone, commit 7f68932 <make_signoff.rst>`_
+     - sign-off, all four levels
+     - as the steps above
+     - as the steps above
+     - 0
+     - all four SIGNOFF PASS, 34 of 34 steps, recorded figures equal; final DEFs equal byte for byte

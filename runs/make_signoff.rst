@@ -811,3 +811,9 @@ passed (A0 B0)`` and SIGNOFF PASS at all four levels (28, 29, 29 and 29
 checks, ``lock`` judged). Its recorded 1 GHz rows of ``runs/signoff.csv``
 equal the committed ones, and its flat timing, IR sum and other own
 checks gave the figures above.
+
+The 900 MHz clone's run ended at 04:00, also with ``signoff: 34 of 34
+steps passed (A0 B0)`` and SIGNOFF PASS at all four levels (28, 29, 29
+and 29 checks), and its recorded 900 MHz rows equal the committed ones.
+So ``make signoff`` at 7f68932 from a clean checkout signs off both
+grades.
